@@ -141,9 +141,9 @@ In functional use ``scan_en`` and ``scan_mode`` are held low.
 Partition ports (``idg_part``)
 ------------------------------
 
-Every partition port is registered on both sides of the boundary. The top
-connects ``sg_*`` of ``u_partN`` straight to ``sgN_*`` through one register
-stage in each direction.
+The top connects ``sg_*`` of ``u_partN`` straight to its ports ``sgN_*``,
+with no logic between, and the partition registers them on its side. Every
+other partition port is registered on both sides of the boundary.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ stage in each direction.
    * - ``clk_core``
      - in
      - 1
-     - north
+     - south
      - core clock
    * - ``rst_core_n``
      - in
@@ -240,9 +240,9 @@ stage in each direction.
      - one-cycle pulse for each packet dropped or cut by the parser
    * - ``upd_sat``
      - out
-     - 1
+     - 2
      - south
-     - high in each cycle in which the transpose writer or the output scaler saturated a value
+     - one-cycle pulses, one for each complex value saturated in either part: bit 0 by the output scaler, bit 1 by the transpose writer
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
@@ -435,7 +435,7 @@ bits          field (TILE header)
 111:96        dropped packets (partitions' ``upd_drop`` and tile-in drops)
 95:80         dropped sequence numbers (descriptors behind the window or repeated, and subgrids cut by an abort)
 79:64         retired sequence numbers
-63:48         partition saturations (cycles with ``upd_sat`` high)
+63:48         partition saturations (pulses on ``upd_sat``, both bits)
 2             LOAD of this tile was aborted by a NoC reset
 1             the previous TILE was cut short by a NoC reset
 0             this tile was cut by an abort (landing stopped)
