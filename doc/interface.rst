@@ -142,7 +142,8 @@ Partition ports (``idg_part``)
 ------------------------------
 
 The top connects ``sg_*`` of ``u_partN`` straight to its ports ``sgN_*``,
-with no logic between, and the partition registers them on its side. Every
+with no logic between (the layout adds a port buffer), and the partition
+registers them on its side. Every
 other partition port is registered on both sides of the boundary.
 
 .. list-table::
@@ -545,6 +546,8 @@ assertion and release, into the other domain.
   aborted (bit 0), so nothing lands until a new ORIGIN, which starts at once.
 * Both together clear everything; no STATUS is pending at the NoC side's
   release unless the core reset outlasts it.
+
+Both clocks must run while either reset is asserted.
 
 Minimum length. Each reset pin must stay low for at least 16 ``clk_noc``
 periods (17.8 ns, 19 ``clk_core`` periods). That covers the synchronizer into
