@@ -3,7 +3,7 @@
 // the FFT twice, first by column into a transpose buffer, then by row into the output scaler
 // and packer. Updates leave under credits, and a full update queue stops the whole pipeline.
 module idg_part #(
-    parameter FFT_W = 18
+    parameter FFT_W = 20
 ) (
     input  wire         clk_core,
     input  wire         rst_core_n,
