@@ -321,11 +321,18 @@ The partition handles packets as follows.
   keep their values and ``upd_drop`` pulses; beats past the eighth are dropped
   through ``last`` with a pulse. The stall costs about 520 cycles per TAPER
   packet when subgrids arrive back to back.
-* SCALE. Sets the output shift used by the next SUBGRID header.
+* A SUBGRID header that has ``last`` set is accepted: its descriptor is sent,
+  all its pixels are zero, and ``upd_drop`` pulses once.
+* SCALE. Sets the output shift used by the next SUBGRID header. A SCALE header
+  without ``last`` still sets the shift, and the following beats are dropped
+  through ``last`` with one pulse.
 * After reset every taper entry is 0x8000 (1.0), the shift is 0, and the
-  parser discards beats through the first beat with ``last`` (a sender that
-  was between packets loses its next packet and should first send a one-beat
-  packet of an unlisted type).
+  parser discards beats through the first beat with ``last``, with no
+  ``upd_drop`` pulse (a sender that was between packets loses its next packet
+  and should first send a one-beat packet of an unlisted type).
+* From the second clock edge of a reset on, ``sg_ready``, ``upd_valid``,
+  ``upd_desc_valid``, ``upd_last``, ``upd_drop`` and ``upd_sat`` are low.
+* A stream's sequence numbers must increase from one SUBGRID to the next.
 
 Partition numerics
 ------------------
@@ -383,7 +390,8 @@ grid row ``v = v0 + ky`` and grid column ``u = u0 + kx`` (13-bit sums, no
 wrap). The packer groups a row's 32 points into the grid words
 ``uword = u / 4`` that they touch, 8 words for an aligned ``u0`` and 9
 otherwise, and sends them in increasing ``uword`` with ``upd_mask`` marking
-the points of the row. A subgrid sends its updates in (polarization, v,
+the points of the row. Points outside the mask are don't-care (this design
+sends zero there). A subgrid sends its updates in (polarization, v,
 uword) order, 1,024 to 1,152 of them, and sets ``upd_last`` on the final one.
 
 Grid word
@@ -416,8 +424,11 @@ ORIGIN (type 0x10): bits 231:216 first sequence number, 215:200 last sequence
 number, 199:188 tile origin ``vt``, 187:176 tile origin ``ut`` (bits 177:176
 are ignored and taken as zero), bit 175 LOAD. The length is 4096 with LOAD and
 0 without. With LOAD, 4096 grid words follow in tile word order. A packet of
-another type or length is dropped through ``last`` and counted. An ORIGIN
-that arrives while another is pending replaces it.
+another type or length is dropped through ``last`` and counted. A LOAD whose
+``last`` comes before the 4096th word is completed with zero words and counted
+as dropped; beats after the 4096th word, or after a header without LOAD, are
+dropped through ``last`` and counted. An ORIGIN that arrives while another is
+pending replaces it.
 
 Tile-out packets
 ----------------
@@ -481,7 +492,7 @@ e. ``s`` lies within the current tile's first and last sequence numbers, the
    tile is not aborted, and the tile's sweep has passed ``w``.
 
 An accepted update whose word lies outside the tile is not written; its
-points are counted as clipped. A subgrid finishes when its ``upd_last``
+masked-in points are counted as clipped. A subgrid finishes when its ``upd_last``
 update is accepted, and ``expected`` then moves past every finished sequence.
 Two updates to one word therefore always land in sequence order.
 
@@ -501,15 +512,18 @@ Tile sequencing
 After a core reset there is no tile and nothing lands. An ORIGIN becomes
 pending. It starts its sweep once no tile is current, or the current tile is
 aborted, or every sequence up to the current tile's last has finished, been
-dropped or been retired. The sweep then:
+dropped or been retired, and the lane is empty. At the start of the sweep:
 
-1. sends the TILE header of the outgoing tile, if a tile was current;
-2. visits every word in tile word order, one per cycle at most, reading the
-   old word into the TILE and writing zero, or the next LOAD word;
-3. makes the new tile current: origin and range from the ORIGIN; if no tile
-   was current, ``expected`` becomes the first sequence number, and otherwise
-   it moves forward to the first if it is behind it (the skipped sequences are
-   counted as retired).
+1. the TILE header of the outgoing tile, with its counters, is sent if a tile
+   was current, and the counters restart;
+2. the new tile becomes current, with origin and range from the ORIGIN. If no
+   tile was current, ``expected`` becomes the first sequence number.
+   Otherwise it moves forward to the first if it is behind it; the skipped
+   sequences are counted as retired, and their table entries and any of
+   their updates are discarded.
+
+The sweep then visits every word in tile word order, one per cycle at most,
+reading the old word into the TILE and writing zero, or the next LOAD word.
 
 The new tile's subgrids follow the sweep word by word through rule (b). A
 sweep slot reserves its ``tout_`` entry when it is accepted.
@@ -527,7 +541,8 @@ Both reset pins are asserted asynchronously and released through a
 synchronizer in their own domain. Each pin is also synchronized, for
 assertion and release, into the other domain.
 
-* Core reset alone. The core logic, partitions included, clears: descriptors,
+* Core reset alone. Every ``sgN_ready`` is low from the fourth core edge after
+  ``rst_core_n`` falls. The core logic, partitions included, clears: descriptors,
   tile state, ``expected`` and counters are lost, and the banks keep stale
   data that the next sweep overwrites. The FIFOs' core halves clear, and the
   NoC halves clear at the NoC edge at which they see the reset (within 3 NoC
@@ -543,16 +558,21 @@ assertion and release, into the other domain.
   running TILE is dropped and sets bit 1 in the next TILE. A subgrid that has
   accepted any update of the current tile is cut: its remaining updates are
   discarded and its sequence is counted as dropped, and the tile is marked
-  aborted (bit 0), so nothing lands until a new ORIGIN, which starts at once.
-* Both together clear everything; no STATUS is pending at the NoC side's
-  release unless the core reset outlasts it.
+  aborted (bit 0), so nothing lands until a new ORIGIN, which starts once a
+  running sweep has ended. The tile is aborted even when no subgrid was cut.
+  Bit 1 is set only for TILE words that were still in the core or in the
+  FIFO when the reset came.
+* Both together clear everything. Exactly one STATUS follows each core reset
+  alone, and none follows a release of both resets together, power-on
+  included.
 
 Both clocks must run while either reset is asserted.
 
 Minimum length. Each reset pin must stay low for at least 16 ``clk_noc``
 periods (17.8 ns, 19 ``clk_core`` periods). That covers the synchronizer into
 the other domain, the FIFO halves' hand-over and the partitions' reset
-register.
+register. The hand-over alone needs about 8 ns, so the minimum leaves twice
+that as margin.
 
 Scan chains
 -----------
