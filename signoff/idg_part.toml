@@ -1,0 +1,46 @@
+include = "signoff/idg_part.limits.toml"
+design = "designs/idg_part.json"
+
+[files]
+synth = "build/idg_part/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/idg_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/idg_part.shift.sdc"]
+
+[[timing.port]]                    # subgrid stream, straight from the top's north ports
+name = ["sg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.405]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]                    # update channel, reset and scan, registered on both sides
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.562]
+output_ns = [0.0, 0.562]
+
+[[timing.port]]                    # every port in scan shift
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]

@@ -1,0 +1,33 @@
+include = "signoff/idg_top.limits.toml"
+design = "designs/idg_top.json"
+
+[files]
+synth = "build/idg_top/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/idg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/idg_top.shift.sdc"]
+
+[[timing.port]]                    # scan ports, idle in functional mode
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
