@@ -471,12 +471,17 @@ entry for the tile sweep; and the current tile (origin, first, last, state).
 Descriptors. The head of each partition's descriptor queue is examined every
 cycle:
 
-* with no ORIGIN since the last core reset it is held;
+* while no tile is current it is held;
 * a sequence behind ``expected``, or one already in the table, is dropped and
-  counted, and the partition's later updates with that sequence are discarded;
+  counted;
 * a sequence in ``[expected, expected + 8)`` is entered in the table;
 * a sequence ahead of the window is held, and the partition gets no
   descriptor credit back, so its next header waits. Its updates are not held.
+
+Updates of a dropped, retired, skipped or cut sequence are discarded as they
+reach the head of their receive queue, as are updates whose sequence is behind
+``expected`` with no table entry. An update whose sequence is at or after
+``expected`` with no table entry waits.
 
 Updates. Each cycle the unit accepts at most one update, from the oldest
 eligible head of the four receive queues. An update of subgrid ``s`` at word
@@ -497,7 +502,8 @@ update is accepted, and ``expected`` then moves past every finished sequence.
 Two updates to one word therefore always land in sequence order.
 
 Retirement. A timer counts while ``expected`` has no table entry and either a
-later sequence is held or an ORIGIN is pending with ``expected`` inside the
+later sequence is held (it has a table entry or waits at the head of a
+descriptor queue) or an ORIGIN is pending with ``expected`` inside the
 current tile. It restarts whenever a descriptor arrives or an update is
 accepted. After 65,536 cycles ``expected`` is retired (counted) and moves on.
 
