@@ -1,0 +1,230 @@
+Gianyar-IDG checks outside sign-off
+===================================
+
+Both levels carry full mux-D scan, reset every control register, and are held
+to floorplan and cell targets that the sign-off command does not measure. It
+runs the benches, equivalence, timing, the layout checks and static IR drop,
+but it never shifts a scan chain, never looks for unknown outputs after reset,
+and has no bar for utilization, SLVT share, hold cells, partition channels,
+outline or pin sides. We cover these with three short checks, each a make
+target per level. The simulator and layout tool that they call are set in
+``tools/``, with the other tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - passes when
+   * - ``scan-shift-part``, ``scan-shift-top``
+     - the level's latest stage database, written out as Verilog
+     - every chain returns every pattern bit, inverted as its length implies
+   * - ``xcheck-part``, ``xcheck-top``
+     - the RTL, then the synthesized netlist (``build/LEVEL/synth.v``)
+     - no control output is unknown from the end of reset on
+   * - ``targets-part``, ``targets-top``
+     - the latest stage DEF, the floorplan DEF, the stage netlist and the
+       sign-off report
+     - every row of the table passes
+
+``make checks`` runs all six. Each prints its own verdict and exits 1 on a
+miss. A missing database, netlist or report, a simulator error or a time-out
+(``CHECK_TIMEOUT``, 1,800 s) is a failure, never a skip. Work files go to
+``build/checks``. ``CHECK_DB_idg_part`` or ``CHECK_DB_idg_top`` names another
+database than the latest stage.
+
+Scan shift simulation
+---------------------
+
+The chains are traced in the stitched netlist itself rather than taken from
+the stitching report. From each ``scan_in`` bit the script follows the net
+through buffers and inverters to exactly one ``SI`` pin, then on from that
+flop's ``QN``, until it reaches the ``scan_out`` bit of the same index. At
+the top a partition instance counts as one segment whose length and
+inversion come from the partition's own trace, so chains 0 to 79 are followed
+through ``u_part0`` to ``u_part3``. The trace fails on an open link, a fork, a
+loop, a chain that ends on another index, a chain that mixes clocks, a scan
+flop that lies on no chain, or a chain over the specification's 400 flops
+(*Gianyar-IDG specification*, section Scan).
+
+The testbench is generated per netlist. It holds ``scan_en`` and ``scan_mode``
+at 1 and both resets released, as the shift mode's case analysis does, and runs
+each clock at 100 MHz, with ``clk_noc`` a quarter period behind ``clk_core``.
+Every chain receives a walking one, an alternating pattern and a pseudo-random
+pattern, each as long as the longest chain. The position of the one and the
+phase of the other two depend on the chain's index, so two crossed chains of
+equal length still fail. After each rising edge the bench compares
+``scan_out`` with the bit that entered as many edges earlier as the chain has
+flops, inverted once for every SDFH flop and every inverter on the way (SDFH
+has only ``QN``). An unknown output counts as a mismatch.
+
+The cells are simulated without timing. The models are the platform's RVT
+models, copied at run time with LVT and SLVT names, and the clock gate is
+``tb/models/icg_model.v``. So the check proves connectivity and shift order,
+and leaves hold on the chain links to the shift mode's timing at sign-off.
+
+Four-state reset check
+----------------------
+
+``tb/xcheck_tb.sv`` holds one bench per level. Every register starts unknown,
+which is the simulator's default, and data inputs are driven unknown whenever
+their ``valid`` is low. Reset is applied for the specification's minimum
+length (*Gianyar-IDG interface*, section Resets), 19 ``clk_core`` periods at
+the partition and 17.8 ns on both pins together at the top. Then come 300 idle
+cycles and a little traffic:
+
+* partition: a one-beat packet of an unlisted type to close the parser's
+  discard, a SCALE, a TAPER and a SUBGRID cut short after 200 beats, with
+  credits returned one cycle after each descriptor and update
+* top: an ORIGIN without LOAD, then on each stream a one-beat packet and a
+  SUBGRID cut short after 40 beats, then a core reset alone at the minimum
+  length
+
+The control outputs are sampled on every falling edge of their own clock from
+the end of the first reset on, including during the second reset at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outputs that must be 0 or 1
+     - the run must also see
+   * - partition
+     - ``sg_ready``, ``upd_desc_valid``, ``upd_valid``, ``upd_last``,
+       ``upd_drop``, ``upd_sat``
+     - one descriptor and one ``upd_drop`` pulse for the short subgrid
+   * - top
+     - ``sg0_ready`` to ``sg3_ready``, ``tin_ready``, ``tout_valid``,
+       ``tout_last``
+     - exactly one ``tout_`` word, the STATUS that follows a core reset alone
+
+Data outputs and the scan outputs are not checked. The run is a few thousand
+cycles, so a register that only a full subgrid or a full tile reaches is not
+exercised here. The benches cover those paths on known values.
+
+Targets
+-------
+
+``scripts/targets.py`` reads the level's latest DEF and prints one row a
+target with its limit, the measured figure and a verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - level
+     - measured as
+   * - outline
+     - both
+     - die size against 120.00 x 117.18 um and 516 x 322 um, within 0.3 um
+   * - aspect
+     - top
+     - die width over height, 1.60 within 0.03
+   * - starting utilization
+     - partition
+     - cell area of the floorplan DEF (taps aside) over its row area, which is
+       what macros, halos and keep-outs leave, 53% within 2 points
+   * - SLVT instances
+     - both
+     - share of standard-cell instances, fillers, decaps and taps aside
+   * - hold cells
+     - both
+     - area of the instances that hold repair names ``hold<N>`` over the
+       standard-cell area
+   * - partition channels
+     - top
+     - gaps between the four partition outlines, which must stand in one row
+   * - pin sides
+     - both
+     - nearest die edge of every signal pin, and ``clk_core`` and
+       ``rst_core_n`` within 10 um of the southwest corner at the top
+   * - cell list
+     - both
+     - ``scripts/cell_report.py`` on the stage netlist
+   * - static IR drop
+     - both
+     - ``ir_drop_pct`` from the level's full sign-off report, 1.0% and 2.0%
+
+The IR drop row only reads the sign-off figure against the level's share, so
+that the table is complete. It fails while no full sign-off report exists.
+
+Last results
+------------
+
+All six targets were run on the placed databases (``6_place``), before the
+clock tree and routing. The figures below are from those runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition
+     - top
+   * - scan shift
+     - PASS: 20 chains of 297 to 298 flops, 5,952 flops, 17,908 bits compared
+     - PASS: 128 chains of 297 to 335 flops (80 through the partitions, 40
+       more on ``clk_core``, 8 on ``clk_noc``), 39,856 flops, 131,792 bits
+       compared, 6 non-scan flops
+   * - four-state, RTL
+     - PASS: 918 cycles, none unknown
+     - PASS: 2,201 samples, none unknown, one STATUS word
+   * - four-state, synthesized netlist
+     - PASS: 918 cycles, none unknown
+     - PASS: 2,201 samples, none unknown, one STATUS word
+   * - targets
+     - FAIL (2 rows)
+     - FAIL (3 rows)
+
+.. list-table:: Targets on the placed databases
+   :header-rows: 1
+
+   * - target
+     - limit
+     - partition
+     - top
+   * - outline
+     - 120.00 x 117.18 um, 516 x 322 um
+     - 123.12 x 119.34 um, FAIL
+     - 533.09 x 345.33 um, FAIL
+   * - aspect
+     - 1.60:1
+     -
+     - 1.544:1, FAIL
+   * - starting utilization
+     - 53%
+     - 53.0% (3,332 um2 over 6,291 um2 of rows)
+     -
+   * - SLVT instances
+     - at most 28%
+     - 8.7%
+     - 13.1%
+   * - hold cells
+     - under 10% of cell area
+     - 0.00% (1 cell)
+     - 0.00% (2 cells)
+   * - partition channels
+     - at most 12 um
+     -
+     - 12.00 um each
+   * - pin sides
+     - streams north, tile port south, ``clk_core`` southwest
+     - 0 of 461 pins off their side
+     - 0 of 1,048 pins off their side
+   * - cell list
+     - approved list only
+     - PASS
+     - PASS
+   * - static IR drop
+     - 1.0%, 2.0%
+     - no sign-off report, FAIL
+     - no sign-off report, FAIL
+
+The partition's floorplan puts 1.296 um and 1.08 um of margin around a core
+of 120.53 x 117.18 um, so the die is larger than the specification's outline,
+and the top grows with it. The hold figures mean little before hold repair.
+
+Each check was seen to fail once on a bad input, in ``build/checks``: a
+partition netlist with one ``SI`` pin tied low (the trace stops in chain 5), one
+with a flop's ``SE`` tied low (462 mismatches on chain 5), an RTL copy in which
+``upd_drop`` has no reset (one unknown cycle), and a DEF with ``sg_valid`` moved
+to the south edge.
