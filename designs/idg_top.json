@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=noc_reset",
       "+test=reset_length +verilator+rand+reset+2",
-      "+test=flush_rate"
+      "+test=flush_rate",
+      "+test=load_length"
     ]
   },
   "spec": "doc/specification.rst",

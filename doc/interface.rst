@@ -330,7 +330,8 @@ The partition handles packets as follows.
   parser discards beats through the first beat with ``last``, with no
   ``upd_drop`` pulse (a sender that was between packets loses its next packet
   and should first send a one-beat packet of an unlisted type).
-* From the second clock edge of a reset on, ``sg_ready``, ``upd_valid``,
+* From the second rising edge at which ``rst_core_n`` is sampled low (the
+  value at that edge), ``sg_ready``, ``upd_valid``,
   ``upd_desc_valid``, ``upd_last``, ``upd_drop`` and ``upd_sat`` are low.
 * A stream's sequence numbers must increase from one SUBGRID to the next.
 
@@ -427,8 +428,10 @@ are ignored and taken as zero), bit 175 LOAD. The length is 4096 with LOAD and
 another type or length is dropped through ``last`` and counted. A LOAD whose
 ``last`` comes before the 4096th word is completed with zero words and counted
 as dropped; beats after the 4096th word, or after a header without LOAD, are
-dropped through ``last`` and counted. An ORIGIN that arrives while another is
-pending replaces it.
+dropped through ``last`` and counted. A drop found in a LOAD's payload counts
+in the tile that the LOAD belongs to, and the sweep of a LOAD cut short
+completes with zeros without waiting for more tile-in words. An ORIGIN that
+arrives while another is pending replaces it.
 
 Tile-out packets
 ----------------

@@ -261,6 +261,14 @@ def reset_segments(rng):
     return [first, second, third]
 
 
+def reset_final_case(rng):
+    """One subgrid, whose final update the bench holds back and cuts with a reset."""
+    beats = m.sync_packet()
+    u0, v0 = unaligned_offset(rng)
+    beats += m.subgrid_packet(0x6000, u0, v0, mixed_planes(rng))
+    return beats
+
+
 # Files
 
 def write_hex(path, lines):
@@ -297,6 +305,7 @@ def main():
     ]
     for index, beats in enumerate(reset_segments(np.random.default_rng(106))):
         cases.append(("reset%d" % index, beats))
+    cases.append(("reset_final", reset_final_case(np.random.default_rng(107))))
 
     print("%-12s %6s %5s %6s %5s %6s %6s" % ("case", "beats", "desc", "upd", "drop", "sat0", "sat1"))
     for name, beats in cases:

@@ -89,6 +89,22 @@ class Case:
         self.tin += origin_packet(first, last, vt, ut, load)
         return self.model.origin(first, last, vt, ut, load)
 
+    def origin_cut(self, first, last, vt, ut, load, words, extra=0):
+        """An ORIGIN with LOAD whose last comes on load word `words`, or `extra` beats after the 4096th.
+
+        The missing words load as zero, and either form counts as a dropped packet in the new tile.
+        """
+        packet = origin_packet(first, last, vt, ut, load)
+        header, payload = packet[0], packet[1:1 + words]
+        payload += [(False, int(self.rng.integers(1 << 62)) << 194) for _ in range(extra)]
+        payload = [(False, data) for _, data in payload]
+        payload[-1] = (True, payload[-1][1])
+        self.tin += [header] + payload
+        delivered = load[:words] + [[(0, 0)] * 4 for _ in range(TILE_WORDS - words)]
+        tile = self.model.origin(first, last, vt, ut, delivered)
+        self.model.dropped_packets(1)
+        return tile
+
     def origin_packet_only(self, first, last, vt, ut, load=None):
         """An ORIGIN that the bench sends but that never starts a sweep."""
         self.tin += origin_packet(first, last, vt, ut, load)
@@ -327,6 +343,34 @@ def reset_length():
     return case
 
 
+def load_length():
+    case = Case("load_length", 18)
+    for n in range(STREAMS):
+        case.sync(n)
+
+    # a LOAD cut after 100 words, whose tile must fill without more tile-in traffic
+    case.mark(TIN)
+    case.origin_cut(0, 11, 900, 1100, case.load_words(), 100)
+    for seq in range(12):
+        case.subgrid(seq % 4, seq, case.offset(1100), case.offset(900))
+    for n in range(STREAMS):
+        case.mark(n)
+
+    # one LOAD running 2 beats past its end, one cut a word short, then plain tiles
+    case.mark(TIN)
+    case.origin_cut(12, 12, 904, 1104, case.load_words(), TILE_WORDS, extra=2)
+    case.subgrid(0, 12, case.offset(1104), case.offset(904))
+    case.mark(TIN)
+    case.origin_cut(13, 13, 908, 1108, case.load_words(), TILE_WORDS - 1)
+    case.subgrid(1, 13, case.offset(1108), case.offset(908))
+    case.mark(TIN)
+    case.origin(14, 14, 912, 1112)
+    case.subgrid(2, 14, case.offset(1112), case.offset(912))
+    case.mark(TIN)
+    case.origin(15, 15, 916, 1116)
+    return case
+
+
 def flush_rate():
     case = Case("flush_rate", 17)
     for n in range(STREAMS):
@@ -347,6 +391,7 @@ CASES = {
     "noc_reset": noc_reset,
     "reset_length": reset_length,
     "flush_rate": flush_rate,
+    "load_length": load_length,
 }
 
 

@@ -125,6 +125,8 @@ module idg_part_tb;
     bit update_hold = 1'b0;
     bit descriptor_hold = 1'b0;
     int release_percent = 100;
+    int update_credit_limit = 1 << 30;
+    int update_released = 0;
 
     function automatic void miss(string what);
         misses++;
@@ -229,17 +231,16 @@ module idg_part_tb;
         end
     end
 
-    // Output checks. reset_edges counts the edges just before this one at
-    // which the design saw its reset. Outputs are judged only once a reset
-    // has acted. One edge after the reset's start they may still show the
-    // stream before it (a reset register inside the design delays it), so
-    // that edge is not judged; from the second on they must be quiet.
+    // Output checks. reset_edges counts the edges before this one at which
+    // the design saw its reset. What is sampled at the first of them still
+    // belongs to the stream, and from the second edge on every control
+    // output must be low. Nothing is judged before the first reset.
     always @(posedge clk_core) begin
         reset_edges <= rst_core_n ? 0 : reset_edges + 1;
         if (!rst_core_n)
             reset_seen <= 1'b1;
 
-        if (reset_seen && reset_edges >= 2) begin
+        if (reset_seen && reset_edges >= 1) begin
             if (sg_ready !== 1'b0)
                 miss("sg_ready not low during reset");
             if ({upd_valid, upd_desc_valid, upd_last, upd_drop, upd_sat} !== '0)
@@ -334,6 +335,7 @@ module idg_part_tb;
             descriptor_owed <= 0;
             upd_credit <= 1'b0;
             upd_desc_credit <= 1'b0;
+            update_released <= 0;
         end else begin
             update_pipe <= reset_seen && reset_edges == 0 && upd_valid === 1'b1;
             descriptor_pipe <= reset_seen && reset_edges == 0 && upd_desc_valid === 1'b1;
@@ -341,9 +343,11 @@ module idg_part_tb;
             descriptor_due = descriptor_owed + int'(descriptor_pipe);
             upd_credit <= 1'b0;
             upd_desc_credit <= 1'b0;
-            if (update_due > 0 && !update_hold && $urandom_range(99) < release_percent) begin
+            if (update_due > 0 && !update_hold && update_released < update_credit_limit &&
+                $urandom_range(99) < release_percent) begin
                 upd_credit <= 1'b1;
                 update_due--;
+                update_released <= update_released + 1;
             end
             if (descriptor_due > 0 && !descriptor_hold && $urandom_range(99) < release_percent) begin
                 upd_desc_credit <= 1'b1;
@@ -481,6 +485,43 @@ module idg_part_tb;
         leave_reset(RESET_CYCLES);
         wait_until_done();
         check_counts("reset2", 1'b1);
+
+        reset_at_final_update();
+    endtask
+
+    // The subgrid's final update waits for its credit. Each step releases
+    // that credit and starts the reset 0 to 5 edges after the design sees
+    // it, so one of the steps cuts the transfer itself.
+    task automatic reset_at_final_update();
+        for (int delay = 0; delay <= 5; delay++) begin
+            enter_reset();
+            if (delay > 0)
+                check_final_update(delay - 1);
+            load_case("reset_final");
+            update_credit_limit = update_total - UPDATE_CREDITS - 1;
+            send_enable = 1'b1;
+            leave_reset(RESET_CYCLES);
+            while (update_index < update_total - 1)
+                @(posedge clk_core);
+            repeat (64) @(negedge clk_core);
+            if (update_index != update_total - 1)
+                miss($sformatf("reset_final: update %0d sent without its credit", update_index));
+            update_credit_limit++;
+            repeat (delay) @(negedge clk_core);
+        end
+        enter_reset();
+        check_final_update(5);
+        update_credit_limit = 1 << 30;
+        repeat (8) @(negedge clk_core);
+    endtask
+
+    task automatic check_final_update(int delay);
+        string name;
+        name = $sformatf("reset_final, reset %0d edges after the credit", delay);
+        check_counts(name, 1'b0);
+        if (descriptor_index != descriptor_total || update_index < update_total - 1)
+            miss($sformatf("%s: %0d descriptors and %0d updates before the reset", name,
+                           descriptor_index, update_index));
     endtask
 
     // Stops with the subgrid in its row passes

@@ -839,6 +839,33 @@ module idg_top_tb;
             @(posedge clk_noc);
     endtask
 
+    // Tile-in stays idle after the first, short LOAD until every stream has
+    // been taken, which needs that tile's sweep to end on its own. Each
+    // plain ORIGIN is sent only after the one before it has started, so
+    // that none replaces another while pending.
+    task automatic run_load_length();
+        longint limit;
+        power_on(40.0);
+        sync_streams();
+        send_tin(mark(4, 1));
+        start_streams(0);
+        limit = core_cycle + 40000;
+        for (int n = 0; n < 4; n++)
+            while ((sg_pos[n] < sg_limit[n] || sg_valid[n]) && core_cycle < limit)
+                @(posedge clk_core);
+        if (core_cycle >= limit) begin
+            miss("streams stalled behind a LOAD cut short, with tile-in idle");
+            return;
+        end
+        start_streams(-1);
+        send_tin(mark(4, 4));
+        while (tiles_started < 3)
+            @(posedge clk_noc);
+        send_tin(counts[4]);
+        wait_streams();
+        wait_tiles_done(4);
+    endtask
+
     task automatic run_flush_rate();
         real rate;
         power_on(40.0);
@@ -901,6 +928,7 @@ module idg_top_tb;
             "noc_reset": run_noc_reset();
             "reset_length": run_reset_length();
             "flush_rate": run_flush_rate();
+            "load_length": run_load_length();
             default: miss({"unknown test ", test_name});
         endcase
         wait_noc(20);
