@@ -228,3 +228,36 @@ partition netlist with one ``SI`` pin tied low (the trace stops in chain 5), one
 with a flop's ``SE`` tied low (462 mismatches on chain 5), an RTL copy in which
 ``upd_drop`` has no reset (one unknown cycle), and a DEF with ``sg_valid`` moved
 to the south edge.
+
+Mutants that survive
+--------------------
+
+The sign-off command's mutant check passes at both levels. Three mutants
+survive it, and each was traced by hand to show that no port can see it, so
+no test can catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mutant
+     - change
+     - why no port sees it
+   * - partition, reorder buffer
+     - the read order flips at position 30 instead of 31
+     - the two orders differ only while the position is 31, and at 31 both
+       address slot 31, so every write and read is the same in every cycle
+   * - top, tile-in port
+     - ``loading`` resets to 1
+     - ``loading`` is read only while a packet is open, and every header that
+       opens one writes it first
+   * - top, bank 1
+     - the chip enable is stuck at 1
+     - the extra cycles are reads with the write enable low, whose output is
+       captured only in cycles after a real read of that bank at the same
+       address, so the contents and every captured word are unchanged
+
+Two earlier survivors got new tests: the partition's ``reset`` run now checks
+the outputs from the second edge of a reset and resets around the final
+update's transfer (a missing reset of ``upd_last``), and the top's
+``load_length`` run sends LOAD packets cut short and overlong (a lost end of a
+short LOAD).
