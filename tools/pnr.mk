@@ -1,0 +1,81 @@
+# Placement and its stages, run by laypnr
+
+PNR ?= laypnr
+PNR_THREADS ?= 4
+PNR_STAGE_TIMEOUT ?= 5400
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+PNR_STAGES = 1_floorplan 2_power 3_scan_swap 4_first_place 5_scan_stitch 6_place
+PNR_TARGETS = floorplan power scan-swap first-place scan-stitch place
+
+# Inputs of each level. The macro views are named in the level's settings,
+# and listed here only so that a change to them starts the stages again.
+part_NETLIST ?= build/idg_part/synth.v
+part_SDC ?= constraints/idg_part.func.sdc
+part_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+part_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+top_NETLIST ?= build/idg_top/synth.v
+top_SDC ?= constraints/idg_top.func.sdc
+top_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef build/idg_part/idg_part.lef
+top_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib build/idg_part/idg_part_slow.lib
+
+PNR_DONT_USE ?= build/cells/dont_use_pnr.txt
+
+part_LEVEL = idg_part
+top_LEVEL = idg_top
+
+.DELETE_ON_ERROR:
+.PHONY: place-part place-top abstract-part FORCE
+FORCE:
+
+# A stage's sum covers its scripts, the level's inputs and the sum of the
+# stage before it. It is rewritten only when its content changes, so a stage
+# runs again only when something that it reads has changed.
+pnr_sum = { sha256sum $(sort $(wildcard flow/stages/load.tcl flow/stages/$(2).tcl flow/$($(1)_LEVEL)/*.tcl)) \
+	$($(1)_NETLIST) $($(1)_SDC) $(PNR_DONT_USE) $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) | cut -d' ' -f1; \
+	$(if $(3),cat build/$($(1)_LEVEL)/$(3).sum;) echo $(PNR) $(PNR_THREADS); } | sha256sum | cut -d' ' -f1
+
+pnr_env = LEVEL=$($(1)_LEVEL) RESULTS=build/$($(1)_LEVEL) THREADS=$(PNR_THREADS) CORNER=$(if $(4),$(4),slow) \
+	NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) DONT_USE=$(PNR_DONT_USE) STAGE_IN=$(if $(3),build/$($(1)_LEVEL)/$(3).odb)
+
+pnr_run = mkdir -p build/$($(1)_LEVEL)/logs && \
+	$(call pnr_env,$(1),$(2),$(3),$(4)) timeout $(PNR_STAGE_TIMEOUT) \
+	$(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/stages/$(2).tcl \
+	> build/$($(1)_LEVEL)/logs/$(2)$(if $(4),_$(4)).log 2>&1 \
+	|| { tail -30 build/$($(1)_LEVEL)/logs/$(2)$(if $(4),_$(4)).log; echo "stage $(2) of $($(1)_LEVEL) failed"; exit 1; }
+
+define pnr_stage
+build/$$($(1)_LEVEL)/$(2).sum: FORCE $(if $(3),build/$$($(1)_LEVEL)/$(3).sum)
+	@mkdir -p $$(@D)
+	@$$(call pnr_sum,$(1),$(2),$(3)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$$($(1)_LEVEL)/$(2).odb: build/$$($(1)_LEVEL)/$(2).sum $(if $(3),build/$$($(1)_LEVEL)/$(3).odb)
+	@echo "$$($(1)_LEVEL): $(2)"
+	@$$(call pnr_run,$(1),$(2),$(3))
+
+$(1)-$(4): build/$$($(1)_LEVEL)/$(2).odb
+.PHONY: $(1)-$(4)
+endef
+
+pnr_previous = $(if $(filter-out 1,$(1)),$(word $(shell expr $(1) - 1),$(PNR_STAGES)))
+$(foreach level,part top,$(foreach n,1 2 3 4 5 6,\
+	$(eval $(call pnr_stage,$(level),$(word $(n),$(PNR_STAGES)),$(call pnr_previous,$(n)),$(word $(n),$(PNR_TARGETS))))))
+
+# Inputs that other rules build: the netlists, the cell lists and the
+# partition's views for the top
+build/idg_part/1_floorplan.sum: $(part_NETLIST) $(PNR_DONT_USE)
+build/idg_top/1_floorplan.sum: $(top_NETLIST) $(PNR_DONT_USE) build/idg_part/idg_part.lef build/idg_part/idg_part_slow.lib
+
+place-part: part-place
+place-top: top-place
+
+# Partition views for the top: the abstract, then one timing view a corner
+build/idg_part/idg_part.lef: build/idg_part/6_place.odb flow/stages/abstract.tcl
+	@$(call pnr_run,part,abstract,6_place,slow)
+
+build/idg_part/idg_part_%.lib: build/idg_part/6_place.odb build/idg_part/idg_part.lef flow/stages/timing_view.tcl
+	@$(call pnr_run,part,timing_view,6_place,$*)
+
+abstract-part: build/idg_part/idg_part.lef build/idg_part/idg_part_slow.lib build/idg_part/idg_part_fast.lib
