@@ -13,8 +13,8 @@ The fixes stand in *Gianyar-IDG interface* (sections Ordering unit, Tile
 sequencing and Resets) and in *Gianyar-IDG specification*.
 
 A finding is open until the test or run that covers it has passed, and then
-passed. Fixes from the second round are marked fixed in the specification
-until their tests have run. Partition and top bench runs are named as the
+passed. Every status below rests on the bench runs and models at the commit
+that last changed this table, where all of them passed. Partition and top bench runs are named as the
 benches carry them, the message and lane models run by ``make model``, and
 flow runs are recorded in ``runs/``.
 
@@ -39,7 +39,7 @@ flow runs are recorded in ``runs/``.
        bank selects by its own write enable.
      - lane model, top bench workload (row changes at full rate against the
        model, ``subgrid_interval``)
-     - open
+     - passed
    * - R2
      - serious
      - Rules (a) to (d) ignore the tile. A subgrid of the next tile passes
@@ -50,7 +50,7 @@ flow runs are recorded in ``runs/``.
        has passed the word, and nothing lands before the first ORIGIN.
      - message model (tile change with subgrids in flight), top bench origin
        (ORIGIN early, late and absent)
-     - open
+     - passed
    * - R3
      - serious
      - SCALE took effect at the next header, which is accepted about 5,700
@@ -62,7 +62,7 @@ flow runs are recorded in ``runs/``.
        still holds the stream until the subgrids before it finish, about 520
        cycles, as stated.
      - partition bench scale_taper
-     - open
+     - passed
    * - R4
      - serious
      - A core reset alone loses descriptors, tile and expected sequence while
@@ -74,7 +74,7 @@ flow runs are recorded in ``runs/``.
        until a new ORIGIN.
      - top bench core_reset (mid-packet and mid-tile, first access after
        release, STATUS, recovery), partition bench reset
-     - open
+     - passed
    * - R5
      - serious
      - A NoC reset during or before a LOAD leaves a tile of 2,000 loaded words
@@ -84,8 +84,9 @@ flow runs are recorded in ``runs/``.
        TILE. The core finishes the sweep with zeros, flags the abort in the
        next TILE and waits for a new ORIGIN.
      - top bench noc_reset (before, during and after a LOAD and a TILE),
-       top bench reset_length
-     - open
+       top bench reset_length, top bench load_length (LOAD packets cut short
+       and overlong)
+     - passed
    * - R6
      - serious
      - One lost SUBGRID header leaves a sequence without a descriptor. Rule
@@ -99,7 +100,7 @@ flow runs are recorded in ``runs/``.
        (S6).
      - top bench sequence (dropped header, repeated sequence, sequence out of
        the window), message model deadlock check
-     - open
+     - passed
    * - R7
      - serious
      - With both ends of the boundary registered, a valid/ready handshake has
@@ -111,7 +112,7 @@ flow runs are recorded in ``runs/``.
      - partition bench workload and stall, top bench workload with unaligned
        offsets (``subgrid_cycles`` at most 8,192, ``subgrid_interval`` at
        most 2,048)
-     - open
+     - passed
    * - R8
      - moderate
      - A sweep slot owns its ``tout_`` entry 5 cycles before the write. With
@@ -121,7 +122,7 @@ flow runs are recorded in ``runs/``.
      - The ``tout_`` FIFO holds 16 words. ``tin_`` stays at 8.
      - top bench flush_rate (words per cycle on ``tout_`` with ready held
        high)
-     - open
+     - passed
    * - R9
      - moderate
      - A full-scale plane grows by up to 4/pi in one part after halving at
@@ -134,7 +135,7 @@ flow runs are recorded in ``runs/``.
      - partition bench full_scale (worst sign patterns, error bound and zero
        transpose saturation), FFT_W choice with sizes and errors in
        ``runs/`` at the first synthesis
-     - open
+     - passed
    * - R10
      - moderate
      - The other domain's reset reached the FIFO through a synchronizer, so
@@ -149,7 +150,7 @@ flow runs are recorded in ``runs/``.
        non-scan.
      - top bench reset_length (minimum length, each cycle of a transfer
        between clocks), scan shift simulation through every chain
-     - open
+     - passed
    * - R11
      - moderate
      - A tile change stalled every partition until the flush ended, so all
@@ -160,7 +161,7 @@ flow runs are recorded in ``runs/``.
        has its own ninth entry (S2).
      - top bench workload across a tile change, with the interval across the
        change reported
-     - open
+     - passed
    * - R12
      - moderate
      - The top's listed contents (FIFOs, receive queues, crossbar, ordering
@@ -169,7 +170,7 @@ flow runs are recorded in ``runs/``.
      - The plan states about 26,000. The measured count is reported against
        both, and nothing is cut or padded.
      - first synthesis cell count by module, recorded in ``runs/``
-     - open
+     - passed
    * - S1
      - moderate
      - A slow stream made the ordering unit drop valid subgrids of other
@@ -180,7 +181,7 @@ flow runs are recorded in ``runs/``.
        and its partition gets no descriptor credit back, so back-pressure
        falls on that partition's headers and not on its updates.
      - top bench sequence, message model
-     - fixed in the specification
+     - passed
    * - S2
      - serious
      - Eight waiting descriptors left no table entry for the tile sweep, so a
@@ -188,7 +189,7 @@ flow runs are recorded in ``runs/``.
      - The sweep has its own ninth table entry.
      - top bench origin (late ORIGIN with eight held descriptors), message
        model
-     - fixed in the specification
+     - passed
    * - S3
      - serious
      - Resetting one domain changed live logic in the other asynchronously. A
@@ -200,7 +201,7 @@ flow runs are recorded in ``runs/``.
        order that keeps the live side quiet, and the minimum reset length
        covers the hand-over.
      - top bench reset_length, noc_reset and core_reset
-     - fixed in the specification
+     - passed
    * - S4
      - moderate
      - After a NoC reset, a partly landed subgrid resumed in the new tile
@@ -209,7 +210,7 @@ flow runs are recorded in ``runs/``.
        Its remaining updates are discarded and it is counted as dropped in
        the next TILE header, and the next ORIGIN starts at once.
      - top bench noc_reset, message model
-     - fixed in the specification
+     - passed
    * - S5
      - serious
      - A core reset during a tile packet broke packet framing both ways. A
@@ -219,7 +220,7 @@ flow runs are recorded in ``runs/``.
        open ``tin_`` packet is discarded through ``last``, and an open TILE
        is closed by one all-zero word with ``last`` before STATUS.
      - top bench core_reset
-     - fixed in the specification
+     - passed
    * - S6
      - serious
      - If the last subgrid's header is lost, the final tile is never sent.
@@ -227,7 +228,7 @@ flow runs are recorded in ``runs/``.
        expected sequence, inside the current tile, has no descriptor. It
        restarts on any header or landed update.
      - top bench sequence, message model
-     - fixed in the specification
+     - passed
 
 Checks that held
 ----------------

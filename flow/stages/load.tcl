@@ -24,7 +24,7 @@ foreach lef $macro_lefs {
 }
 
 # Timing views, one corner a session
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {R L SL} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*]] 0]
