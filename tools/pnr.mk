@@ -78,4 +78,4 @@ build/idg_part/idg_part.lef: build/idg_part/6_place.odb flow/stages/abstract.tcl
 build/idg_part/idg_part_%.lib: build/idg_part/6_place.odb build/idg_part/idg_part.lef flow/stages/timing_view.tcl
 	@$(call pnr_run,part,timing_view,6_place,$*)
 
-abstract-part: build/idg_part/idg_part.lef build/idg_part/idg_part_slow.lib build/idg_part/idg_part_fast.lib
+abstract-part: build/idg_part/idg_part.lef build/idg_part/idg_part_slow.lib build/idg_part/idg_part_typical.lib build/idg_part/idg_part_fast.lib
