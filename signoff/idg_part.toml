@@ -3,6 +3,8 @@ design = "designs/idg_part.json"
 
 [files]
 synth = "build/idg_part/synth.v"
+def = "build/idg_part/9_finish.def"
+gds = "build/idg_part/views/idg_part.gds"
 
 [[mode]]
 name = "func"
@@ -44,3 +46,8 @@ reason = "scan chains are stitched by location after the first global placement"
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition holds no test-only logic; the port keeps one scan interface at both levels, and the top's reset synchronizers use it"

@@ -1,0 +1,62 @@
+# Top clock trees, then setup and hold repair at the slow and fast corners
+set corners {slow fast}
+source flow/stages/top_load.tcl
+source flow/stages/backend_report.tcl
+
+# Port buffers
+# The subgrid stream ports are wired straight to a partition pin a few
+# microns below them, behind the partition's own port buffers. A buffer of
+# the top's would find no row there and stand below the partition, with two
+# long wires on a stream input.
+set stream_nets {}
+foreach port [get_ports {sg*}] {
+  lappend stream_nets [get_name [get_nets -of_objects $port]]
+}
+set_dont_touch [get_nets $stream_nets]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+unset_dont_touch [get_nets $stream_nets]
+foreach net $stream_nets {
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $partition_master} {
+      error "stream net $net reaches [[$iterm getInst] getName], not only a partition"
+    }
+  }
+}
+detailed_placement
+
+source flow/idg_top/clock.tcl
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints 0
+estimate_parasitics -placement
+write_report top_cts_tree {
+  {report_clock_latency -scenes slow}
+  {report_clock_skew -setup -scenes slow}
+  {report_worst_slack -max}
+  {report_worst_slack -min}
+  {report_checks -path_delay max -scenes slow -format end -group_path_count 20}
+  {report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1}
+}
+write_stage top_cts_tree
+
+# Repair
+# Setup in the functional mode with scan_en held low, hold on the chain
+# links with scan_en free, then functional setup and hold again with both
+# corners loaded throughout.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+read_constraints 1
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
+
+read_constraints 0
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_backend top_cts
+
+write_stage top_cts

@@ -1,0 +1,45 @@
+# Top global route, repair on its wires, detailed route
+set corners {slow fast}
+set ::clock_tree_built 1
+source flow/stages/top_load.tcl
+source flow/stages/backend_report.tcl
+
+# Global route
+# The stage stops here on any overflow, ahead of the detailed route.
+file mkdir $results/reports
+foreach {layers adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $results/reports/top_route_congestion.rpt
+estimate_parasitics -global_routing
+write_report top_route_global {
+  {report_worst_slack -max}
+  {report_worst_slack -min}
+  {report_tns -max}
+  {report_tns -min}
+}
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+read_constraints 1
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
+read_constraints 0
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $results/reports/top_route_congestion.rpt
+estimate_parasitics -global_routing
+report_backend top_route_repaired
+write_stage top_route_global
+
+# Detailed route
+detailed_route -output_drc $results/reports/top_route_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_time_limit $detailed_route_time_limit -verbose 1
+
+# The database and DEF are written before any extraction, which would drop
+# the router's patches.
+write_stage top_route

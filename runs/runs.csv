@@ -1,0 +1,7 @@
+run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,commit,note
+001-partition-placement,2026-12-22,idg_part,6_place,36.5,0,-9.7,26 tracks (trial global route),not measured,3877,uncommitted on e42baf1,core 120.528 x 117.180 um at 53%; ideal clocks
+002-top-functional-mode,2026-12-22,idg_top,6_place,-307.5,-84273,-9.0,not measured,not measured,not recorded,uncommitted on e42baf1,scan_en and scan_mode left open; dropped
+003-top-lane-and-repair,2026-12-22,idg_top,6_place,9.9,0,-8.0,not measured,not measured,12304,uncommitted on e42baf1,lane in the spine; repair_timing at placement
+004-top-congestion,2026-12-22,idg_top,6_place,-19.9,-40.8,-9.0,3848 tracks (trial global route),not measured,12547,uncommitted on e42baf1,die 533.1 x 345.3 um; density 0.35; routability-driven; spine 32.4 um
+005-partition-route,2026-12-22,idg_part,9_finish (sign-off),30.5,0,5.1,0,0,4097,uncommitted on e42baf1,first route; 27 ports without a buffer; scan_mode unread
+006-partition-signoff,2026-12-22,idg_part,9_finish (sign-off),30.6,0,10.3,0,0,4141,uncommitted on e42baf1,port buffers; sign-off open on scan_mode alone
