@@ -1,6 +1,9 @@
 include = "signoff/idg_top.limits.toml"
 design = "designs/idg_top.json"
 
+[vars]
+part_views = "build/idg_part/views"      # the routed partition's hand-off views
+
 [files]
 synth = "build/idg_top/synth.v"
 
@@ -23,6 +26,12 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[macro]]
+name = "idg_part"
+lef = "$part_views/idg_part.lef"
+gds = "$part_views/idg_part.gds"
+lib = { slow = "$part_views/idg_part_slow.lib", typical = "$part_views/idg_part_typical.lib", fast = "$part_views/idg_part_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
