@@ -5,3 +5,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 004-top-congestion,2026-12-22,idg_top,6_place,-19.9,-40.8,-9.0,3848 tracks (trial global route),not measured,12547,uncommitted on e42baf1,die 533.1 x 345.3 um; density 0.35; routability-driven; spine 32.4 um
 005-partition-route,2026-12-22,idg_part,9_finish (sign-off),30.5,0,5.1,0,0,4097,uncommitted on e42baf1,first route; 27 ports without a buffer; scan_mode unread
 006-partition-signoff,2026-12-22,idg_part,9_finish (sign-off),30.6,0,10.3,0,0,4141,uncommitted on e42baf1,port buffers; sign-off open on scan_mode alone
+007-partition-signoff-pass,2026-12-23,idg_part,sign-off PASS,30.6,0,10.3,0,0,4141,708edfe,whole sign-off passes; scan_mode allowed as unread
