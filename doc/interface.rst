@@ -338,7 +338,7 @@ The partition handles packets as follows.
 Partition numerics
 ------------------
 
-FFT_W is the FFT's internal width per real part (18 in this design; see the
+FFT_W is the FFT's internal width per real part (20 in this design; see the
 specification for the choice). The partition transforms each plane ``p`` of
 subgrid pixels ``a[y][x]`` in two passes with the same taper table ``t[0..31]``
 (integers, 0x8000 is 1.0) and the same 32-point FFT.

@@ -3,7 +3,7 @@ First synthesis of both levels
 
 Both levels were synthesized from the RTL at commit 9a2636d with the approved
 cell list in force (``make cells synth-part synth-top``), at the slow corner
-against the functional constraints. FFT_W is 18. The top takes ``idg_part`` as
+against the functional constraints. FFT_W is 20. The top takes ``idg_part`` as
 a black box of ports alone (see below). Each run takes under 20 s on 4
 threads.
 
