@@ -223,6 +223,11 @@ The partition's floorplan puts 1.296 um and 1.08 um of margin around a core
 of 120.53 x 117.18 um, so the die is larger than the specification's outline,
 and the top grows with it. The hold figures mean little before hold repair.
 
+The cell report was seen to fail on a copy of the synthesized partition with
+three INVxp67 and one SLVT flop put in: it named the four cells and exited 1.
+It also fails on a netlist line that it cannot read, and on the SLVT share
+when the limit is lowered below the measured figure.
+
 Each check was seen to fail once on a bad input, in ``build/checks``: a
 partition netlist with one ``SI`` pin tied low (the trace stops in chain 5), one
 with a flop's ``SE`` tied low (462 mismatches on chain 5), an RTL copy in which

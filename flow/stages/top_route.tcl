@@ -5,12 +5,33 @@ source flow/stages/top_load.tcl
 source flow/stages/backend_report.tcl
 
 # Global route
-# The stage stops here on any overflow, ahead of the detailed route.
+# The margins on M2 and M3 are kept for pin access and may be used up in a
+# few places. The stage stops ahead of the detailed route wherever a gcell
+# edge needs more tracks than it has.
+proc check_overflow {route_log} {
+  set short ""
+  foreach {line count} [regexp -all -inline {(\d+) edges short of tracks} $route_log] {
+    set short $count
+  }
+  if {$short eq ""} {
+    if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)} $route_log -> total]} {
+      error "global route: no congestion figures in its output"
+    }
+    set short $total
+  }
+  if {$short != 0} {
+    error "global route: $short gcell edges are short of tracks"
+  }
+  puts "global route: no gcell edge is short of tracks"
+}
+
 file mkdir $results/reports
 foreach {layers adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_report_file $results/reports/top_route_congestion.rpt
+tee -variable route_log {global_route -allow_congestion -verbose -congestion_report_file $results/reports/top_route_congestion.rpt}
+puts $route_log
+check_overflow $route_log
 estimate_parasitics -global_routing
 write_report top_route_global {
   {report_worst_slack -max}
@@ -30,10 +51,12 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $results/reports/top_route_congestion.rpt
+tee -variable route_log {global_route -end_incremental -verbose -congestion_report_file $results/reports/top_route_congestion.rpt}
+puts $route_log
 estimate_parasitics -global_routing
 report_backend top_route_repaired
 write_stage top_route_global
+check_overflow $route_log
 
 # Detailed route
 detailed_route -output_drc $results/reports/top_route_drc.rpt \
