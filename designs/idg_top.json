@@ -82,10 +82,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/top_model.py",
-  "macros": [
-    "fakeram7_256x256",
-    "fakeram_256x128"
-  ],
+  "macros": ["idg_part", "fakeram7_256x256", "fakeram_256x128"],
   "platform": "asap7",
   "flow": {
     "config": "flow/idg_top/settings.tcl",
