@@ -266,3 +266,232 @@ the outputs from the second edge of a reset and resets around the final
 update's transfer (a missing reset of ``upd_last``), and the top's
 ``load_length`` run sends LOAD packets cut short and overlong (a lost end of a
 short LOAD).
+
+Flat timing and clock insertion
+-------------------------------
+
+Sign-off times the top against the partition's timing views, so its slack
+leaves out every path inside the four partitions, and its clock latency and
+skew count only the top's own registers. The clock limits of the
+*Gianyar-IDG specification* (section Clocks) are flat figures, from the
+``clk_core`` port to every register and macro clock pin with the partitions'
+insides included. ``scripts/flat_timing.tcl`` covers both gaps. It links
+``idg_top`` with the partition's routed netlist as the definition of
+``u_part0`` to ``u_part3``, so all four copies are timed down to their own
+cells, and reads the parasitics of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - read from
+   * - standard cells
+     - the kit's NLDM Liberty of RVT, LVT and SLVT at the corner (SS for
+       slow, FF for fast)
+   * - macros
+     - ``fakeram_256x128`` and ``fakeram7_256x256``, typical views at both
+       corners
+   * - netlists
+     - ``layout/final.v`` in each level's sign-off folder
+       (``build/signoff/idg_part``, ``build/signoff/idg_top``)
+   * - parasitics
+     - ``parasitics/SS.spef`` or ``FF.spef`` in the same folders, the
+       partition's read once for each copy under its instance path
+   * - constraints
+     - ``constraints/idg_top.MODE.sdc`` as sign-off reads it, with the clock
+       tree marked as built, so that the port budgets count from the mean
+       clock arrival, and every clock propagated
+
+The top's constraints give the partition instances 10% of OCV, which suits
+their typical-only views at the top's own sign-off. The timer passes a derate
+on a hierarchical instance down to every cell inside, so the flat run sets
+the partitions back to the 5% of every other cell and gives the 16 buffer
+macros inside them their 10% by instance.
+
+``make flat-timing`` runs the functional and shift modes at both corners,
+one session each, and ``make clock-flat`` only the clock figures in the
+functional mode at SS. ``FLAT_LEVEL=idg_part`` times the partition alone with
+its own constraints, which we use to compare against the partition's sign-off.
+Each run prints a table and writes it, with the worst paths, to
+``build/flat/LEVEL/MODE_CORNER``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - measured as
+     - passes when
+   * - parasitics
+     - drivers that the parasitics leave unannotated
+     - none has a load
+   * - setup, hold
+     - worst slack and total negative slack over every endpoint
+     - no slack is negative
+   * - inside, per partition
+     - worst path from a cell of ``u_partN`` to a cell of the same copy
+     - no slack is negative
+   * - boundary, per partition
+     - worst path through a port of ``u_partN``
+     - no slack is negative
+   * - ``clk_core`` insertion
+     - latest, earliest and mean clock arrival over register and macro clock
+       pins, at SS
+     - latest at most 595 ps
+   * - skew, per clock
+     - latest minus earliest arrival over registers, macros left out
+     - at most 100 ps
+   * - unclocked register pins
+     - register and macro clock pins that no clock reaches, at SS
+     - none
+
+A clock arrival here is the late arrival of the rising edge at the pin, with
+the constraints' derates, so it runs about 5% above a derate-free latency.
+``clk_noc`` has no insertion limit of its own, so its insertion is printed
+and only its skew is judged. A run fails on a negative slack, a missed limit,
+a missing input, a master without a timing view (which the timer would
+otherwise link as an empty box), a partition that links without cells, a
+group of paths with none timed, a crash or a time-out
+(``FLAT_TIMEOUT``, 1,800 s). ``INSERTION_LIMIT_PS`` and ``SKEW_LIMIT_PS``
+override the limits, and ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` point at
+a top that has not been through sign-off yet.
+
+Limits of the check
+~~~~~~~~~~~~~~~~~~~
+
+* The timer of the flat run reads setup a few picoseconds worse than the
+  sign-off timer. On the partition's worst path one ``OA332x1`` arc takes
+  68.1 ps against 61.4 ps, with the same input slew and load, which leaves
+  the partition's setup slack 3.7 ps below its sign-off figure. Hold agrees.
+* All four copies read the same parasitics, which is exact only because the
+  partition is hardened once and placed unchanged.
+* The macros have typical views only, so every path that starts or ends at a
+  macro is an estimate, as at sign-off.
+* The mean clock arrival that sets the port budgets is taken over the
+  partitions' registers too, so a port budget can sit a few picoseconds away
+  from the one that the top's sign-off uses.
+* Crosstalk is not analysed, as at sign-off.
+
+Last results
+~~~~~~~~~~~~
+
+The partition alone was run on the folder of its whole sign-off pass (run
+007), with ``make flat-timing FLAT_LEVEL=idg_part``. Every row passes.
+
+.. list-table:: Partition alone, flat run against sign-off
+   :header-rows: 1
+
+   * - figure
+     - flat
+     - sign-off
+   * - setup, functional, SS
+     - +26.9 ps
+     - +30.6 ps
+   * - hold, functional, SS
+     - +30.1 ps
+     - +30.1 ps
+   * - setup, functional, FF
+     - +178.3 ps
+     - +178.0 ps
+   * - hold, functional, FF
+     - +10.3 ps
+     - +10.3 ps
+   * - setup, shift, SS
+     - +5,509.6 ps
+     - +5,507.5 ps
+   * - hold, shift, FF
+     - +10.3 ps
+     - +10.3 ps
+   * - ``clk_core`` arrival
+     - 183.2 to 221.6 ps, mean 191.2 ps (late, macros included)
+     - mean 175.8 ps (midway between early and late, registers only)
+   * - skew
+     - 17.7 ps over 5,952 registers
+     - 17.5 ps
+
+The latest pin is a transpose buffer's clock (``u_tbuf1.u_macro/clk``).
+
+The top has not been through its whole sign-off yet, so its own folder does
+not exist and ``make flat-timing`` fails on the missing netlist. To try the
+top's side of the script, we ran it on the top's finished layout stage
+(``top_finish``) ahead of its sign-off, from a copy of its netlist and its
+single extraction (``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, the same
+parasitics at both corners). These figures will change with the top's
+routing.
+
+.. list-table:: Top at its finished layout stage, flat
+   :header-rows: 1
+
+   * - figure
+     - functional, SS
+     - functional, FF
+     - shift, SS
+     - shift, FF
+   * - setup WNS, TNS
+     - -14.1 ps, -25.4 ps
+     - +212.4 ps, 0
+     - -526.7 ps, -1,921,748.9 ps
+     - +123.5 ps, 0
+   * - hold WNS, TNS
+     - +19.7 ps, 0
+     - -11.9 ps, -1,006.9 ps
+     - +19.7 ps, 0
+     - -11.9 ps, -1,006.9 ps
+   * - inside the partitions, setup and hold
+     - +26.9 ps, +30.1 ps
+     - +414.9 ps, +10.3 ps
+     - +9,089.9 ps, +30.1 ps
+     - +9,477.9 ps, +10.3 ps
+   * - worst boundary, setup
+     - -14.1 ps (``u_part1``)
+     - +212.4 ps (``u_part1``)
+     - +5,423.8 ps (``u_part1``)
+     - +5,650.4 ps (``u_part1``)
+   * - worst boundary, hold
+     - +22.3 ps (``u_part1``)
+     - -11.9 ps (``u_part3``)
+     - +22.3 ps (``u_part1``)
+     - -11.9 ps (``u_part3``)
+
+.. list-table:: Top clocks at its finished layout stage, flat at SS
+   :header-rows: 1
+
+   * - clock
+     - pins
+     - earliest
+     - latest
+     - mean
+     - skew
+   * - ``clk_core``
+     - 37,242 (37,210 registers)
+     - 474.9 ps (``u_bank14.u_macro``)
+     - 565.5 ps (``u_lane.u_level2``)
+     - 517.1 ps
+     - 72.4 ps, limit 100 ps
+   * - ``clk_noc``
+     - 2,652
+     - 249.6 ps
+     - 279.8 ps
+     - 268.4 ps
+     - 30.1 ps, limit 100 ps
+
+Both clocks meet their limits there, with 29.5 ps of insertion to spare on
+``clk_core``. The inside rows equal the partition alone, so the derates are
+set as intended. Three misses show only in the flat run:
+
+* ``scan_in[27]`` into a scan input in ``u_part1`` misses setup by 14.1 ps in
+  the functional mode, where the scan ports have a 375 ps input delay.
+* ``sg3_valid`` and ``sg1_valid`` into ``u_parser.sg_ready`` of their
+  partition miss hold at FF by 11.9 ps and 3.6 ps, and ``sg0_valid`` has
+  3.5 ps to spare.
+* In the shift mode, where ``scan_mode`` is held at 1, ``rst_core_n`` reaches
+  the D input of the top's ``u_link0.sat_pulse[1]`` after 1,398.5 ps,
+  against the 900 ps bound on the reset pins. The functional mode has no
+  such path.
+
+The check was seen to fail once on each of these bad inputs, in
+``build/flat/bad``: a sign-off folder without its parasitics (missing input),
+a partition netlist with one flop's master renamed (no timing view), the
+insertion limit set to 200 ps for the partition alone (221.6 ps measured), the
+partition's parasitics read as the top's (88,919 loaded nets unannotated),
+a partition netlist with one flop's clock pin tied low (one unclocked pin),
+and a one-second time-out.
