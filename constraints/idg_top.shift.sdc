@@ -62,10 +62,12 @@ set_output_delay {*}$noc -max 4000 $noc_out
 set_output_delay {*}$noc -min 0 $noc_out
 
 # Reset pins
-# Both resets assert asynchronously and reach the reset synchronizers of both domains,
-# so they are bounded as asynchronous inputs rather than timed to a clock.
+# Both resets assert asynchronously, so they are bounded as asynchronous inputs
+# rather than timed to a clock. In test mode the synchronizers pass the pins
+# straight through to every register's reset, so the bound here is the shift
+# mode's port budget of 4 ns, not the functional 900 ps.
 set reset_pins [get_ports {rst_core_n rst_noc_n}]
-set_max_delay 900 -ignore_clock_latency -from $reset_pins
+set_max_delay 4000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # Clock crossings
