@@ -6,9 +6,10 @@ had no part in it and were given only the requirements and the plan. Each
 reviewer took one class of failure (ordinary operation, errors and limits, or
 budgets), worked concrete cases through the plan step by step and reported
 only faults that a case could show. That round gave findings R1 to R12. A
-second round, with the same method, took the ordering unit, tile sequencing
-and resets as revised after the first, and gave S1 to S6. Every finding was
-fixed in the plan, and none eases a requirement.
+second review, made by reading the plan and the requirements with nothing
+run, gave cases S1 to S6 on the ordering unit, tile sequencing and resets.
+Every finding was fixed in the plan or, for S1 to S6, in the interface
+before the RTL was written, and none eases a requirement.
 The fixes stand in *Gianyar-IDG interface* (sections Ordering unit, Tile
 sequencing and Resets) and in *Gianyar-IDG specification*.
 
