@@ -6,3 +6,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 005-partition-route,2026-12-22,idg_part,9_finish (sign-off),30.5,0,5.1,0,0,4097,uncommitted on e42baf1,first route; 27 ports without a buffer; scan_mode unread
 006-partition-signoff,2026-12-22,idg_part,9_finish (sign-off),30.6,0,10.3,0,0,4141,uncommitted on e42baf1,port buffers; sign-off open on scan_mode alone
 007-partition-signoff-pass,2026-12-23,idg_part,sign-off PASS,30.6,0,10.3,0,0,4141,708edfe,whole sign-off passes; scan_mode allowed as unread
+008-top-route,2026-12-23,idg_top,top_finish (sign-off),-31.0,-345.1,-12.9,47 tracks over the margins with no edge short of tracks,0,15277,uncommitted on bdfbcb2,second layout; shift repair; first layout -16.1 ps setup and -526.7 ps in shift; flat clk_core 442.9 to 550.6 ps

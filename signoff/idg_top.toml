@@ -1,11 +1,14 @@
 include = "signoff/idg_top.limits.toml"
 design = "designs/idg_top.json"
+patience = 2                             # the top's tools take longer than the defaults allow
 
 [vars]
 part_views = "build/idg_part/views"      # the routed partition's hand-off views
 
 [files]
 synth = "build/idg_top/synth.v"
+def = "build/idg_top/top_finish.def"
+gds = "build/idg_top/idg_top.gds"
 
 [[mode]]
 name = "func"

@@ -29,20 +29,28 @@ link_design idg_top
 set ::clock_tree_built 1
 read_sdc [require_file constraints/idg_top.func.sdc]
 set_propagated_clock [all_clocks]
-read_spef [require_file $results/top_finish_slow.spef]
+read_spef [require_file $results/top_finish.spef]
 foreach partition {u_part0 u_part1 u_part2 u_part3} {
   read_spef -path $partition [require_file $partition_views/idg_part_slow.spef]
 }
 
 # Latency and skew over every register and macro clock pin
+# First with the constraints' derates, then without them, as the
+# specification's limits are given.
 file mkdir $results/reports
 set report $results/reports/top_clock_flat.rpt
 file delete $report
-foreach command {
+set commands {
   {report_clock_latency -clock clk_core}
   {report_clock_latency -clock clk_noc}
   {report_clock_skew -setup}
   {report_clock_skew -hold}
-} {
+}
+foreach command $commands {
+  tee -file $report -append $command
+}
+unset_timing_derate
+tee -file $report -append {puts "\nWithout derates"}
+foreach command $commands {
   tee -file $report -append $command
 }

@@ -47,6 +47,17 @@ write_stage top_cts_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
+# Scan shift setup
+# In the shift mode scan_mode selects the reset bypass, and rst_core_n then
+# reaches the reset of every register, a tree that the functional repair
+# never sees. Only cells on failing paths are changed, because with its
+# 10 ns period the shift mode would otherwise have every other cell sized
+# down.
+set sdc_file [require_file $shift_sdc]
+read_constraints 0
+repair_timing -setup -few_cells -setup_margin $setup_margin
+set sdc_file [require_file $::env(SDC)]
+
 read_constraints 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
 

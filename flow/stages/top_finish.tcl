@@ -17,9 +17,7 @@ write_verilog $results/top_finish.v
 
 # Timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $rcx_rules
-foreach corner $corners {
-  write_spef -corner $corner $results/top_finish_$corner.spef
-}
+write_spef $results/top_finish.spef
 report_backend top_finish
 
 # Scan shift

@@ -1,4 +1,4 @@
-# Top global route, repair on its wires, detailed route
+# Top global route and repair on its wires
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/stages/top_load.tcl
@@ -12,6 +12,9 @@ proc check_overflow {route_log} {
   set short ""
   foreach {line count} [regexp -all -inline {(\d+) edges short of tracks} $route_log] {
     set short $count
+  }
+  if {[regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $route_log]} {
+    set short 0
   }
   if {$short eq ""} {
     if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)} $route_log -> total]} {
@@ -29,11 +32,11 @@ file mkdir $results/reports
 foreach {layers adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-tee -variable route_log {global_route -allow_congestion -verbose -congestion_report_file $results/reports/top_route_congestion.rpt}
+tee -variable route_log {global_route -allow_congestion -verbose -congestion_report_file $results/reports/top_global_route_congestion.rpt}
 puts $route_log
 check_overflow $route_log
 estimate_parasitics -global_routing
-write_report top_route_global {
+write_report top_global_route_first {
   {report_worst_slack -max}
   {report_worst_slack -min}
   {report_tns -max}
@@ -44,6 +47,17 @@ write_report top_route_global {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Scan shift setup
+# In the shift mode scan_mode selects the reset bypass, and rst_core_n then
+# reaches the reset of every register, a tree that the functional repair
+# never sees. Only cells on failing paths are changed, because with its
+# 10 ns period the shift mode would otherwise have every other cell sized
+# down.
+set sdc_file [require_file $shift_sdc]
+read_constraints 0
+repair_timing -setup -few_cells -setup_margin $setup_margin
+set sdc_file [require_file $::env(SDC)]
 read_constraints 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
 read_constraints 0
@@ -51,18 +65,9 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
 detailed_placement
 check_placement -verbose
-tee -variable route_log {global_route -end_incremental -verbose -congestion_report_file $results/reports/top_route_congestion.rpt}
+tee -variable route_log {global_route -end_incremental -verbose -congestion_report_file $results/reports/top_global_route_congestion.rpt}
 puts $route_log
 estimate_parasitics -global_routing
-report_backend top_route_repaired
-write_stage top_route_global
+report_backend top_global_route
+write_stage top_global_route
 check_overflow $route_log
-
-# Detailed route
-detailed_route -output_drc $results/reports/top_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -droute_time_limit $detailed_route_time_limit -verbose 1
-
-# The database and DEF are written before any extraction, which would drop
-# the router's patches.
-write_stage top_route

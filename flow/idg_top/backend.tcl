@@ -1,0 +1,41 @@
+# Top settings for the clock tree, routing and finish (times in ps)
+
+# Partition views
+# The routed partition's hand-off views replace the placement abstract.
+set partition_views build/idg_part/views
+set macro_lefs [list $platform/lef/fakeram7_256x256.lef $partition_views/idg_part.lef]
+set macro_corner_libs {}
+foreach view_corner {slow typical fast} {
+  dict set macro_corner_libs $view_corner \
+    [list $platform/lib/NLDM/fakeram7_256x256.lib $partition_views/idg_part_$view_corner.lib]
+}
+set partition_netlist $partition_views/idg_part.v
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+set bank_clock_pin clk
+set partition_clock_pin clk_core
+set clock_min_routing_layer M5
+set clock_wire_layer M5
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 40
+set cts_fill_buffer BUFx4_ASAP7_75t_L
+set bank_clock_buffer BUFx12_ASAP7_75t_L
+# Delay of a bank's buffer pair, and of the wire between them a micron,
+# read off the placement estimates at SS
+set bank_pair_delay 90
+set bank_wire_delay 0.35
+
+# Repair
+set setup_margin 5
+set hold_margin 10
+set max_hold_buffer_percent 10
+
+# Routing
+set routing_layer_adjustments {M2-M3 0.15 M4-M7 0.0}
+set detailed_route_time_limit 4200
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Sign-off modes
+set shift_sdc constraints/idg_top.shift.sdc
