@@ -1,0 +1,70 @@
+# Clock tree, routing, finish, GDS and sign-off of the top, run by laypnr
+
+TOP_BACKEND_SCRIPTS = flow/stages/top_load.tcl flow/stages/backend_report.tcl flow/idg_top/backend.tcl flow/idg_top/clock.tcl
+TOP_PART_VIEWS = $(foreach file,idg_part.lef idg_part_slow.lib idg_part_typical.lib idg_part_fast.lib,build/idg_part/views/$(file))
+
+top_stage = mkdir -p build/idg_top/logs && \
+	LEVEL=idg_top RESULTS=build/idg_top THREADS=$(PNR_THREADS) CORNER=slow NETLIST=$(top_NETLIST) SDC=$(top_SDC) \
+	DONT_USE=$(PNR_DONT_USE) STAGE_IN=build/idg_top/$(2).odb timeout $(PNR_STAGE_TIMEOUT) \
+	$(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/stages/$(1).tcl > build/idg_top/logs/$(1).log 2>&1 \
+	|| { tail -30 build/idg_top/logs/$(1).log; echo "stage $(1) of idg_top failed"; exit 1; }
+
+build/idg_top/top_cts.odb: build/idg_top/6_place.odb flow/stages/top_cts.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_PART_VIEWS)
+	@echo "idg_top: clock trees"
+	@$(call top_stage,top_cts,6_place)
+
+build/idg_top/top_global_route.odb: build/idg_top/top_cts.odb flow/stages/top_global_route.tcl $(TOP_BACKEND_SCRIPTS)
+	@echo "idg_top: global route"
+	@$(call top_stage,top_global_route,top_cts)
+
+build/idg_top/top_route.odb: build/idg_top/top_global_route.odb flow/stages/top_detail_route.tcl $(TOP_BACKEND_SCRIPTS)
+	@echo "idg_top: detailed route"
+	@$(call top_stage,top_detail_route,top_global_route)
+
+build/idg_top/top_finish.odb: build/idg_top/top_route.odb flow/stages/top_finish.tcl $(TOP_BACKEND_SCRIPTS)
+	@echo "idg_top: fill and final timing"
+	@$(call top_stage,top_finish,top_route)
+
+.PHONY: cts-top global-route-top route-top finish-top clock-top gds-top picture-top signoff-top
+cts-top: build/idg_top/top_cts.odb
+global-route-top: build/idg_top/top_global_route.odb
+route-top: build/idg_top/top_route.odb
+finish-top: build/idg_top/top_finish.odb
+
+# Flat clock latency and skew, the partitions' insides read from their
+# routed netlist and parasitics
+TOP_CLOCK_REPORT = build/idg_top/reports/top_clock_flat.rpt
+$(TOP_CLOCK_REPORT): build/idg_top/top_finish.odb flow/stages/top_clock_flat.tcl \
+		build/idg_part/views/idg_part.v build/idg_part/views/idg_part_slow.spef
+	@echo "idg_top: flat clock report"
+	@RESULTS=build/idg_top THREADS=$(PNR_THREADS) timeout $(PNR_STAGE_TIMEOUT) \
+		$(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/stages/top_clock_flat.tcl > build/idg_top/logs/top_clock_flat.log 2>&1 \
+		|| { tail -30 build/idg_top/logs/top_clock_flat.log; echo "flat clock report of idg_top failed"; exit 1; }
+
+clock-top: $(TOP_CLOCK_REPORT)
+
+# GDS of the top with the partition's own GDS merged in. The banks come as
+# LEF only and stay empty cells.
+TOP_GDS = build/idg_top/idg_top.gds
+TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(abspath build/idg_part/views/idg_part.lef)
+TOP_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath build/idg_part/views/idg_part.gds)
+
+$(TOP_GDS): build/idg_top/top_finish.odb build/idg_part/views/idg_part.gds scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def build/idg_top/top_finish.def \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_GDS_LEFS)) \
+		$(addprefix --gds ,$(TOP_GDS_CELLS)) --allow-empty 'fakeram*' --top idg_top --out $@
+
+gds-top: $(TOP_GDS)
+
+# Picture of the routed top for the README
+picture-top: build/idg_top/top_finish.odb
+	@mkdir -p doc/images
+	PICTURE_LEFS="$(TOP_GDS_LEFS)" PICTURE_DEF=build/idg_top/top_finish.def PICTURE_PNG=doc/images/idg_top_routed.png \
+		PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
+		> build/idg_top/logs/picture.log 2>&1 || { tail -20 build/idg_top/logs/picture.log; exit 1; }
+
+# Whole sign-off of the top
+signoff-top: build/idg_top/top_finish.odb $(TOP_GDS)
+	$(SIGNOFF) run signoff/idg_top.toml
