@@ -20,51 +20,54 @@ Run records are in `runs/`.
 ## Status
 
 The RTL of both levels is complete at full size, with FFT_W = 20. Both
-benches pass against the reference model, with the mutant check passing at
-both levels. Both levels are placed on their designed floorplans at 937 ps.
-The partition is routed and its whole sign-off run was open only on one
-item, now settled in its configuration; the top is not yet routed, so neither
-level is signed off, and the block is **not signed off**.
+benches pass against the reference model, and the mutant check passes at
+both levels. Both levels are placed, routed and streamed to GDS. The
+partition's whole sign-off gives **SIGNOFF PASS** (run 007). The top's first
+whole sign-off fails (run 008), so the block is **not signed off**. The RTL
+is not frozen yet.
 
 ## Targets and results
 
-Figures come from the commit named in the last column, or from the run
-record named there. "Estimate" marks a figure that rests on the SRAMs'
-typical-only timing view.
+Figures come from the run record named in the last column (``runs/``) or
+from the bench run named there, on the commit that the record names. Paths
+and power that touch the SRAMs rest on their typical-only timing views and
+are estimates.
 
 | target | limit | idg_part | idg_top | status | source |
 |---|---|---|---|---|---|
-| clk_core setup (SS, OCV, 30 ps uncertainty) | >= 0 ps | +30.6 ps routed (estimate) | -19.9 ps placed, ideal clock | partition met; top open | runs 006, 004 |
-| clk_core hold (FF, 8 ps uncertainty) | >= 0 ps | +10.3 ps routed | not repaired yet | partition met; top open | runs 006, 004 |
-| clk_noc setup at 900 MHz | >= 0 ps | n/a | met at placement | open until routed | run 004 |
-| scan shift at 100 MHz | >= 0 ps | +5.5 ns setup | not routed | partition met | run 006 |
-| clock insertion, port to every sink, flat | <= 595 ps | 176 ps mean inside | no tree yet | open | run 006 |
-| clock skew | <= 100 ps | 17.5 ps | no tree yet | open | run 006 |
+| clk_core setup (SS, 5% OCV, 30 ps) | >= 0 | +30.6 ps | -6.0 ps (second layout) | partition met, top open | runs 007, 008 |
+| hold (FF, 8 ps) | >= 0 | +10.3 ps | -13.6 ps on the stream inputs | partition met, top open | runs 007, 008 |
+| scan shift at 100 MHz, setup | >= 0 | +5.5 ns | +163 ps | met | runs 006, 008 |
+| clk_core insertion, port to every sink, flat | <= 595 ps | 176 ps mean inside | 443 to 551 ps | met | runs 006, 008 |
+| clk_core skew, flat | <= 100 ps | 17.5 ps | 107.7 ps | top open | runs 006, 008 |
 | starting utilization | 53% | 53.0% | n/a | met | run 001 |
-| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7 set | partition met | run 006 |
+| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7 | met | runs 007, 008 |
 | channels between partitions | <= 12 um | n/a | 12.0 um | met | run 004 |
-| outline near 1.6:1 | 1.6:1 | 123.1 x 119.3 um | 533.1 x 345.3 um, 1.54:1 | open | run 004 |
-| SLVT share of instances | <= 28% | 6.8% | 13.1% placed | met so far | runs 006, 004 |
-| hold buffers | < 10% of cell area | 3.7% | not repaired yet | partition met | run 006 |
-| static IR drop | 1.0% / 2.0% | 0.61% | not run | partition met | run 006 |
+| outline near 1.6:1 | 1.6:1 | 123.1 x 119.3 um | 533.1 x 345.3 um, 1.54:1 | top open | run 004 |
+| SLVT share of instances | <= 28% | 6.8% | 23.0% | met | runs 006, 008 |
+| hold buffers | < 10% of cell area | 3.7% | 9.0% | met | runs 006, 008 |
+| static IR drop | 1.0% / 2.0% | 0.61% | 2.69% VDD, 2.79% VSS | top open | runs 007, 008 |
 | subgrid cycles (partition) | <= 8,192 | 8,192 | | met | bench workload |
 | subgrid interval (block) | <= 2,048 | | 1,970 | met | bench workload |
-| cells | estimates 26,000 / 17,000 | 21,141 synthesized, 25,137 routed | 38,083 synthesized | reported as is | runs/synthesis_first.rst |
-| sign-off | SIGNOFF PASS | open (see below) | not run | open | |
+| cells | estimates 26,000 / 17,000 | 21,141 synthesized, 25,137 routed | 38,083 synthesized, 104,123 routed | reported as is | runs 000, 007, 008 |
+| sign-off | SIGNOFF PASS | PASS | FAIL | top open | runs 007, 008 |
 
 ## Closed and open
 
-Closed: specification, interface and review table; RTL at full size; the
-reference models and both benches (every review finding R1 to R12 and S1 to
-S6 has a passing run); Murphi models; the approved cell list and its report;
-constraints for both modes at both levels (early sign-off passes); placement
-of both levels with scan stitched; the partition's clock tree, routing, GDS
-and views; the scan shift simulation through all 148 chains and the
-four-state reset check.
+Closed: specification, interface and review table (every finding R1 to R12
+and S1 to S6 has a passing run); RTL at full size; the reference models,
+both benches and the Murphi models; the approved cell list and its report;
+constraints for both modes at both levels; scan at both levels (148 chains,
+our shift simulation passes through all); the partition, signed off with
+its hand-off views; the top routed to GDS; flat timing and clock insertion.
 
-Open: the top's clock tree, routing, GDS and sign-off; the top's outline is
-1.54:1 against the 1.6:1 asked for; flat timing across the hierarchy; the
-partition's whole sign-off on the final configuration; RTL freeze.
+Open, each with its figure in ``signoff/pending``: at the top, hold on the
+subgrid stream inputs, setup, stream ports without a top buffer, the deck's
+V6 and metal-width markers, IR drop, the crossing list, gatesim from all
+ones (the partition's transpose-buffer assertion fires before the
+partition's reset register has been reset), the first recorded run, the
+flat skew, the planned clock trunk and H-tree (the tree builder's own tree
+stands in), and the top's outline of 1.54:1. The RTL freeze follows these.
 
 ## Using it
 
@@ -85,7 +88,9 @@ scan targets. Other targets:
 | `make sim-part`, `make sim-top` | the benches in the simulator |
 | `make place-part`, `make place-top` | synthesis and layout through placement |
 | `make views-part` | partition clock tree, routing, finish and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff-part` | the whole sign-off of the partition |
+| `make signoff-part`, `make signoff-top` | the whole sign-off of one level |
+| `make signoff` | every level to GDS, both whole sign-offs, then our own checks and flat timing |
+| `make flat-timing` | flat timing and clock insertion across the hierarchy |
 | `make checks` | scan shift simulation, four-state check and targets at both levels |
 
 Builds go to `build/`, which can be a link to a cache folder; nothing in it is
