@@ -42,6 +42,13 @@ set hold_margin 10
 # area. At 10% the first hold repair after the tree stopped (RSZ-0060).
 set max_hold_buffer_percent 15
 
+# The cells' slew limit at SS (max_transition), which the sign-off holds
+set library_slew_limit 320
+# Percent of the slew limit that the repair on global routes keeps in hand
+set global_route_slew_margin 10
+# Farthest a register may stand from its clock driver after a repair (um)
+set clock_sink_max_distance 80
+
 # Routing
 set routing_layer_adjustments {M2-M3 0.15 M4-M7 0.0}
 set detailed_route_time_limit 4200

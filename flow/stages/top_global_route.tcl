@@ -45,7 +45,15 @@ write_report top_global_route_first {
 
 # Repair on global routes
 global_route -start_incremental
-repair_design
+# The clock sinks stay put through the buffering and the final
+# legalization. Nets whose slew lies within slew_margin percent of the limit
+# are repaired too: in run 012 two write data nets that hop over the upper
+# bank row read 330 and 336 ps against 320 once routed, and their drivers
+# stood where the routed repair could not grow them.
+set clock_cells [clock_tree_cells]
+set_cells_status $clock_cells LOCKED
+repair_design -slew_margin $global_route_slew_margin
+set_cells_status $clock_cells PLACED
 repair_timing -setup -setup_margin $setup_margin
 
 # Scan shift setup
@@ -68,7 +76,10 @@ set sdc_file [require_file $::env(SDC)]
 read_constraints 0
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
+set clock_cells [clock_tree_cells]
+set_cells_status $clock_cells LOCKED
 detailed_placement
+set_cells_status $clock_cells PLACED
 check_placement -verbose
 tee -variable route_log {global_route -end_incremental -verbose -congestion_report_file $results/reports/top_global_route_congestion.rpt}
 puts $route_log
@@ -76,3 +87,4 @@ estimate_parasitics -global_routing
 report_backend top_global_route
 write_stage top_global_route
 check_overflow $route_log
+check_clock_sinks $clock_sink_max_distance

@@ -110,3 +110,76 @@ proc write_report {name commands} {
     tee -file $report -append $command
   }
 }
+
+# Clock sinks in place
+# Registers and clock buffers that stay where the tree put them. The repair
+# on global routes inserts some 40,000 buffers before its setup repair takes
+# most of them out again, and in run 012 its legalization pushed seven link
+# registers from the crowded rows under the partitions up the channels into
+# the north strip, 130 um from their leaf buffers. Their clock pins then
+# broke the sign-off's clock slew limit.
+proc clock_tree_cells {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set keep [$master isSequential]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set keep 1
+      }
+    }
+    if {$keep} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc set_cells_status {cells status} {
+  foreach inst $cells {
+    $inst setPlacementStatus $status
+  }
+}
+
+# No register may stand further than this from the buffer that drives its
+# clock pin: after the tree the farthest stood at 44.7 um (run 012), and the
+# registers that broke the clock slew limit at 132 to 146 um.
+proc check_clock_sinks {max_distance} {
+  set worst 0.0
+  set worst_name ""
+  set far 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal] || ![$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($::dbu)}]
+      if {$distance > $max_distance} {
+        incr far
+      }
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_name [$inst getName]
+      }
+    }
+  }
+  puts [format "clock sinks: farthest register %.1f um from its clock driver (%s)" $worst $worst_name]
+  if {$far > 0} {
+    error "clock sinks: $far registers stand over $max_distance um from their clock driver"
+  }
+}
