@@ -98,7 +98,6 @@ are from an earlier layout (*Gianyar-IDG checks outside sign-off*, section
 Flat timing).
 
 ## Using it
-## Using it
 
 The test command, which CI runs, is
 
