@@ -17,8 +17,15 @@ set bank_clock_pin clk
 set partition_clock_pin clk_core
 set clock_min_routing_layer M5
 set clock_wire_layer M5
-set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts_root_buffer BUFx12_ASAP7_75t_L
+# The tree's buffers are SLVT, the specification's fallback for a long tree
+# taken for the whole register tree. In LVT the latest partition sink came
+# at 606 ps flat at SS without derates (run 013 flow), over the 595 ps limit;
+# with the same tree in SLVT it came at 525 ps, the routed setup before repair
+# went from -49 to +20 ps and the hold buffers from 10.1% to 8.5% of cell
+# area, for about 1,700 SLVT instances. The banks' buffer pairs, whose delay
+# sets the banks' lead, and the fill buffers stay LVT.
+set cts_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_max_skew 40
 set cts_fill_buffer BUFx4_ASAP7_75t_L
 set bank_clock_buffer BUFx12_ASAP7_75t_L
