@@ -421,15 +421,21 @@ The partition alone was run on the folder of its whole sign-off pass (run
 
 The latest pin is a transpose buffer's clock (``u_tbuf1.u_macro/clk``).
 
+``make flat-timing`` was run on the sign-off folders of run 012 (the top)
+and run 011 (the partition). Every setup, hold, inside and boundary row
+passes in both modes at both corners: functional setup +3.9 ps at SS, hold
++8.7 ps at FF, inside the partitions +18.5 ps setup at SS and +9.9 ps hold
+at FF. ``clk_core`` arrives from 380.8 ps (``u_bank3.u_macro``) to 633.2 ps
+(a ``u_link2`` slot register) with derates, so its insertion row fails
+(595 ps); over registers alone it spreads 99.3 ps, within the 100 ps of the
+skew row, which leaves the banks out. The table of each run is in the run
+record of run 013.
+
 The figures below come from a layout of run 008, before the top's first
-whole sign-off. ``make flat-timing`` was not run on the sign-off folders of
-runs 011 and 012, so no flat figures of the current layout stand here apart
-from the clock report (*Gianyar-IDG specification*, section Clocks). To try
-the top's side of the script, we ran it on the top's finished layout stage
-(``top_finish``) ahead of its sign-off, from a copy of its netlist and its
-single extraction (``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, the same
-parasitics at both corners). These figures will change with the top's
-routing.
+whole sign-off. To try the top's side of the script, we ran it on the top's
+finished layout stage (``top_finish``) ahead of its sign-off, from a copy of
+its netlist and its single extraction (``FLAT_TOP_NETLIST``,
+``FLAT_TOP_SPEF``, the same parasitics at both corners).
 
 .. list-table:: Top at its finished layout stage, flat
    :header-rows: 1
@@ -531,3 +537,19 @@ which judges neither reset-domain crossings nor scan paths.
   flops. The stitching keeps chains from ending on them, and the scan shift
   simulation passes through them, but no check asks whether a chain enters
   them from the other clock's domain.
+
+The next were found by reading the layout scripts; neither changes a
+figure that sign-off reads, and neither is covered by a check.
+
+* The partition's stage loader reads its constraints with ``read_sdc``,
+  which adds to what an earlier read left. Its chain-link hold repair
+  (``read_constraints 1``, scan enable meant to be open) therefore still
+  runs with the functional mode's case values, and its finish stage's shift
+  report keeps the functional false paths on the scan ports. The top's
+  loader clears both before each read (from run 012); the partition's does
+  not. The partition's whole sign-off passes hold in the shift mode, so no
+  miss follows from it at present, but its flow does not repair what it
+  means to.
+* The top's routed slew ECO sizes up only buffers that drive a net over 95%
+  of the slew limit; a net driven by a logic gate is left to the routed
+  repair and named in the stage's log.
