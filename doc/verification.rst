@@ -151,10 +151,11 @@ that the table is complete. It fails while no full sign-off report exists.
 Last results
 ------------
 
-All six targets were run with ``make -k checks`` on the finished databases of
-run 012 (``9_finish`` of the partition, ``top_finish`` of the top), the top's
-IR row again once its sign-off report existed. The figures below are from
-those runs.
+The six checks were run on the finished databases of run 014 (``9_finish``
+of the partition, ``top_finish`` of the top): the scan shift and four-state
+checks before the top's sign-off, the targets after it, since their IR row
+reads its report. The figures below are from those runs; the scan and
+four-state figures did not change from run 012.
 
 .. list-table::
    :header-rows: 1
@@ -199,15 +200,15 @@ those runs.
    * - utilization after routing
      -
      - 66.9%
-     - 27.8% of the rows (15,270 um2 over 54,846 um2)
+     - 26.5% of the rows (14,556 um2 over 54,846 um2)
    * - SLVT instances
      - at most 28%
      - 7.6% (1,982 of 25,965)
-     - 22.0% (23,218 of 105,440)
+     - 20.9% (20,457 of 97,969)
    * - hold cells
      - under 10% of cell area
      - 5.09% (2,670 cells)
-     - 9.71% (17,367 cells)
+     - 8.49% (14,737 cells)
    * - partition channels
      - at most 12 um
      -
@@ -228,7 +229,8 @@ those runs.
 Until run 012 the top's targets and chain trace read its last numbered
 stage, the placement; they now read the finished layout where there is one.
 In run 011 the hold cells came to 10.59% of cell area (19,497 cells); run 012
-repairs the chain links in the shift mode and reaches 9.71%.
+repairs the chain links in the shift mode and reaches 9.71%; run 013 came
+to 10.1%, and run 014, with the SLVT clock tree, to 8.49%.
 
 The partition's floorplan puts 1.296 um and 1.08 um of margin around a core
 of 120.53 x 117.18 um, so the die is larger than the specification's outline,
@@ -421,6 +423,14 @@ The partition alone was run on the folder of its whole sign-off pass (run
 
 The latest pin is a transpose buffer's clock (``u_tbuf1.u_macro/clk``).
 
+On the sign-off folders of run 014 (the top) and run 011 (the partition),
+``make flat-timing`` passes every row in both modes at both corners:
+functional setup +18.4 ps at SS, hold +3.5 ps at FF, shift hold +0.4 ps at
+FF, inside the partitions +18.4 ps setup at SS and +9.9 ps hold at FF.
+``clk_core`` arrives from 351.9 ps (``u_bank10.u_macro``) to 562.5 ps
+(``u_part0/u_tbuf1.u_macro``) with derates, within 595 ps, and spreads
+79.6 ps over its registers. The tables are in the run record of run 014.
+
 ``make flat-timing`` was run on the sign-off folders of run 012 (the top)
 and run 011 (the partition). Every setup, hold, inside and boundary row
 passes in both modes at both corners: functional setup +3.9 ps at SS, hold
@@ -553,3 +563,11 @@ figure that sign-off reads, and neither is covered by a check.
 * The top's routed slew ECO sizes up only buffers that drive a net over 95%
   of the slew limit; a net driven by a logic gate is left to the routed
   repair and named in the stage's log.
+* The banks are clocked ahead of the registers on purpose, which spares
+  hold cells on their inputs, but in run 014 the earliest bank clock pin
+  came 159 ps ahead of the registers' mean arrival, where the tree script
+  aims at 80 ps. Setup and hold into and out of the banks pass at sign-off
+  on their typical-only views; the flat skew row leaves the banks out, so
+  no check of ours bounds the lead.
+* In run 014 the flat run reads shift hold at FF with 0.4 ps in hand on a
+  scan link, where sign-off reads 3.5 ps.

@@ -11,3 +11,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 010-stream-budget-and-repair,2026-12-23,idg_top,top_finish,-38.0,-216.5,7.5,no gcell edge short of tracks,0,15636,uncommitted on 0fd2653 (scripts in eeeab09 with a 40 ps bank lead),partition stream budget 480/-50 (partition PASS +14.9/+10.0); routed repair trial +1.0/+6.9
 011-top-signoff,2026-12-23,idg_top,sign-off FAIL,-4.0,-6.8,-70.2,no gcell edge short of tracks,0,15619,ce35a9d,first recorded whole sign-off; shift hold from scan_in; IR 3.1/3.2%; clock and data slew
 012-shift-repair-and-grid,2026-12-23,idg_top,sign-off FAIL,3.8,0,8.6,no gcell edge short of tracks,0,15270,79054af,timing and IR (1.71/1.79%) met; clock slew (7 pins) and data slew (3 pins) open
+013-clock-sinks-and-slew,2026-12-23,idg_top,sign-off stopped after 10 checks,6.0 (flow),0,3.4 (flow),no gcell edge short of tracks,0 (router),14749,9b2bf80,clock sinks held; routed slew ECO; hold buffers 10.1% and insertion 606 ps in the flow
+014-slvt-clock-tree,2026-12-23,idg_top,SIGNOFF PASS,4.65,0,3.51,no gcell edge short of tracks,0,14556,325b0fe,SLVT clock tree; flat insertion 562.5 ps and register skew 79.6 ps; outlines open
