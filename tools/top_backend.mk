@@ -55,6 +55,33 @@ $(TOP_CLOCK_REPORT): build/idg_top/top_finish.odb flow/stages/top_clock_flat.tcl
 
 clock-top: $(TOP_CLOCK_REPORT)
 
+# Hand-off views of the routed top
+# Each corner's timing view and SPEF come from a session of their own.
+TOP_VIEWS = build/idg_top/views
+TOP_VIEW_CORNERS = slow typical fast
+TOP_VIEW_INPUTS = build/idg_top/top_finish.odb $(TOP_BACKEND_SCRIPTS) $(TOP_PART_VIEWS) $(top_SDC) constraints/idg_top.shift.sdc
+
+top_view = mkdir -p build/idg_top/logs && \
+	LEVEL=idg_top RESULTS=build/idg_top THREADS=$(PNR_THREADS) CORNER=$(2) NETLIST=$(top_NETLIST) SDC=$(top_SDC) \
+	DONT_USE=$(PNR_DONT_USE) STAGE_IN=build/idg_top/top_finish.odb timeout $(PNR_STAGE_TIMEOUT) \
+	$(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/stages/$(1).tcl > build/idg_top/logs/$(1)_$(2).log 2>&1 \
+	|| { tail -30 build/idg_top/logs/$(1)_$(2).log; echo "$(1) of idg_top at $(2) failed"; exit 1; }
+
+$(TOP_VIEWS)/idg_top_%.lib $(TOP_VIEWS)/idg_top_%.spef &: $(TOP_VIEW_INPUTS) flow/stages/top_views_timing.tcl
+	@echo "idg_top: views at $*"
+	@$(call top_view,top_views_timing,$*)
+
+$(TOP_VIEWS)/idg_top.lef $(TOP_VIEWS)/idg_top.v $(TOP_VIEWS)/idg_top.func.sdc $(TOP_VIEWS)/idg_top.shift.sdc &: \
+		$(TOP_VIEW_INPUTS) flow/stages/top_views_abstract.tcl
+	@echo "idg_top: abstract, netlist and constraints"
+	@$(call top_view,top_views_abstract,slow)
+
+TOP_VIEW_FILES = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/idg_top_$(corner).lib $(TOP_VIEWS)/idg_top_$(corner).spef) \
+	$(TOP_VIEWS)/idg_top.lef $(TOP_VIEWS)/idg_top.v $(TOP_VIEWS)/idg_top.func.sdc $(TOP_VIEWS)/idg_top.shift.sdc
+
+.PHONY: views-top
+views-top: $(TOP_VIEW_FILES) $(TOP_GDS)
+
 # GDS of the top with the partition's own GDS merged in. The banks come as
 # LEF only and stay empty cells.
 TOP_GDS = build/idg_top/idg_top.gds
