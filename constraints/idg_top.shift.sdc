@@ -30,7 +30,11 @@ set_timing_derate -early 0.90 -cell_delay $partitions
 set_timing_derate -late 1.10 -cell_delay $partitions
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The layout sets sdc_no_drivers while it writes the top's timing views,
+# because a driving cell on the clock ports would be counted into every arc.
+if {![info exists ::sdc_no_drivers] || !$::sdc_no_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 8 [get_ports {tin_ready tout_data[*] tout_valid tout_last}]
 
