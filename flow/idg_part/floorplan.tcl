@@ -8,6 +8,10 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
+proc snap_nearest {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
 proc find_buffer {name} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -59,18 +63,25 @@ if {$core_width < $least_width} {
   puts [format "floorplan: core widened from %.1f to %.1f um to keep the rows between the pairs" $core_width $least_width]
   set core_width $least_width
 }
-set core_width [snap_up $core_width [expr {8 * $site_width}]]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+
+# The outline follows from the area at the plan's aspect, each side taken
+# to the nearest grid step. The die has no ring, and the core gives up one
+# row at the north and south edges only, so that the edge rails lie inside
+# the die. With the rails on the die edge, the grid cut its straps short of
+# the north rail, and the top row between the pairs drew its ground from one
+# strap (1.58% drop against 1.0%).
+set die_urx [snap_nearest $core_width [expr {8 * $site_width}]]
+set die_ury [snap_nearest [expr {$die_urx * $core_aspect}] $row_height]
+set core_llx 0.0
+set core_lly $row_height
+set core_urx $die_urx
+set core_ury [expr {$die_ury - $row_height}]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
 puts [format "floorplan: cells %.1f um2 / %.2f = %.1f um2, plus two buffer pairs %.1f um2 each" \
   $cell_area $target_utilization $free_area $pair_blocked]
-puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_urx $die_ury $core_width $core_height]
 
-set core_llx $core_margin_x
-set core_lly $core_margin_y
-set core_urx [expr {$core_llx + $core_width}]
-set core_ury [expr {$core_lly + $core_height}]
-set die_urx [expr {$core_urx + $core_margin_x}]
-set die_ury [expr {$core_ury + $core_margin_y}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_urx $die_ury] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
@@ -155,18 +166,44 @@ foreach name $stream_pins {
   set stream_x [expr {$stream_x + $stream_pitch}]
 }
 
+# South pins clear of the straps
+# The core ends one row from the die edge, and the M5 straps with their
+# via stacks onto the edge rail come within 0.25 um of the pins' ends. With
+# no row there, pins under a strap shorted to VSS, so the stretch of edge
+# under each strap pair stays free.
+set strap_clearance 0.2
+set pair_span [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+set strap_stretches {}
+set strap_exclusions {}
+for {set strap_x $m5_strap_offset} {$strap_x < $die_urx} {set strap_x [expr {$strap_x + $m5_strap_pitch}]} {
+  set from [expr {max(0.0, $strap_x - $strap_clearance)}]
+  set to [expr {min($die_urx, $strap_x + $pair_span + $strap_clearance)}]
+  lappend strap_stretches [list $from $to]
+  lappend strap_exclusions -exclude [format "bottom:%.3f-%.3f" $from $to]
+}
+
+proc clear_of_straps {x} {
+  foreach stretch $::strap_stretches {
+    lassign $stretch from to
+    if {$x > $from && $x < $to} {
+      return [snap_up $to $::m5_pitch]
+    }
+  }
+  return $x
+}
+
 set south_y 0.0
 place_pin -pin_name clk_core -layer $pin_layer_vertical \
-  -location [list [snap_down [expr {$die_urx / 2}] $m5_pitch] $south_y] -force_to_die_boundary
+  -location [list [clear_of_straps [snap_down [expr {$die_urx / 2}] $m5_pitch]] $south_y] -force_to_die_boundary
 
 lassign $scan_chain_clocks scan_clock first_chain chain_count
 set band_width [expr {$core_width / $chain_count}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set band_middle [expr {$core_llx + ($chain + 0.5) * $band_width}]
   place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
-    -location [list [snap_down [expr {$band_middle - 0.5}] $m5_pitch] $south_y] -force_to_die_boundary
+    -location [list [clear_of_straps [snap_down [expr {$band_middle - 0.5}] $m5_pitch]] $south_y] -force_to_die_boundary
   place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
-    -location [list [snap_down [expr {$band_middle + 0.5}] $m5_pitch] $south_y] -force_to_die_boundary
+    -location [list [clear_of_straps [snap_down [expr {$band_middle + 0.5}] $m5_pitch]] $south_y] -force_to_die_boundary
 }
 
 # In the top, a pair of banks and its pin channel lie right under the middle
@@ -176,5 +213,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set keepout_west [expr {$die_urx / 2 - $south_pin_keepout / 2}]
 set keepout_east [expr {$die_urx / 2 + $south_pin_keepout / 2}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
+
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $south_pin_layers \
-  -exclude bottom:$keepout_west-$keepout_east -min_distance 2 -min_distance_in_tracks
+  -exclude bottom:$keepout_west-$keepout_east {*}$strap_exclusions -min_distance 2 -min_distance_in_tracks

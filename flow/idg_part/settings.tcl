@@ -7,8 +7,6 @@ set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib]
 # Floorplan
 set target_utilization 0.53
 set core_aspect 0.975
-set core_margin_x 1.296
-set core_margin_y 1.08
 set macro_master fakeram_256x128
 set macro_channel 10.0
 set macro_halo_x 2.0
@@ -26,6 +24,10 @@ set min_row_width 14.0
 
 # Power grid
 set power_pin_layer M6
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
 
 # Scan
 set scan_chain_max_length 400
