@@ -121,6 +121,9 @@ proc hang_on_tree {iterm target} {
   set closest_spare inf
   dict for {name point} $::tree_buffers {
     set distance_um [expr {(abs([lindex $point 0] - $pin_x) + abs([lindex $point 1] - $pin_y)) / double($::dbu)}]
+    if {$distance_um > $::bank_pair_max_span} {
+      continue
+    }
     set spare [expr {$target - $::bank_pair_delay - $::bank_wire_delay * $distance_um - [clock_arrival $name]}]
     if {$spare < -$::clock_delay_step / 2.0} {
       continue
