@@ -118,6 +118,7 @@ scan targets. Other targets:
 | `make sim-part`, `make sim-top` | the benches in the simulator |
 | `make place-part`, `make place-top` | synthesis and layout through placement |
 | `make views-part` | partition clock tree, routing, finish and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make views-top` | the top's hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC of both modes) beside its GDS |
 | `make signoff-part`, `make signoff-top` | the whole sign-off of one level |
 | `make signoff` | every level to GDS, both whole sign-offs, then our own checks and flat timing |
 | `make flat-timing` | flat timing and clock insertion across the hierarchy |
