@@ -34,10 +34,6 @@ set bank_clock_buffer BUFx12_ASAP7_75t_L
 set bank_pair_delay 90
 set bank_wire_delay 0.35
 set clock_delay_step 30
-# Longest wire between a bank's driver and its buffer. The pair's BUFx12
-# drove 317 um within the slew limit at SS (231 ps), but 392 um reached
-# 379 ps against 320 (run 015).
-set bank_pair_max_span 320
 # The banks are clocked this far ahead of the registers' mean arrival, which
 # spares hold buffers on their inputs (50 ps of hold at every corner) and
 # gives their reads time. At 40 ps ahead, hold buffers came to 11.7% of cell

@@ -119,18 +119,9 @@ proc hang_on_tree {iterm target} {
   set best_distance inf
   set closest ""
   set closest_spare inf
-  set fallback ""
   dict for {name point} $::tree_buffers {
     set distance_um [expr {(abs([lindex $point 0] - $pin_x) + abs([lindex $point 1] - $pin_y)) / double($::dbu)}]
-    if {$distance_um > $::bank_pair_max_span} {
-      continue
-    }
     set spare [expr {$target - $::bank_pair_delay - $::bank_wire_delay * $distance_um - [clock_arrival $name]}]
-    if {$fallback eq "" || $spare > $fallback_spare} {
-      set fallback $name
-      set fallback_spare $spare
-      set fallback_distance $distance_um
-    }
     if {$spare < -$::clock_delay_step / 2.0} {
       continue
     }
@@ -145,20 +136,13 @@ proc hang_on_tree {iterm target} {
       set closest_distance $distance_um
     }
   }
-  if {$best eq "" && $closest ne ""} {
+  if {$best eq ""} {
+    if {$closest eq ""} {
+      error "no buffer of the register tree is early enough for [[$iterm getInst] getName]"
+    }
     set best $closest
     set best_spare $closest_spare
     set best_distance $closest_distance
-  }
-  # Where no buffer within the span is early enough, the bank takes the
-  # earliest one and comes later than its target.
-  if {$best eq ""} {
-    if {$fallback eq ""} {
-      error "no buffer of the register tree lies within $::bank_pair_max_span um of [[$iterm getInst] getName]"
-    }
-    set best $fallback
-    set best_spare $fallback_spare
-    set best_distance $fallback_distance
   }
   set delays [expr {max(0, int(round($best_spare / $::clock_delay_step)))}]
 
