@@ -37,11 +37,39 @@ routed_repair $eco_setup_margin $eco_hold_margin $rcx_rules $min_routing_layer $
 # upper bank row at 330 and 336 ps, their BUFx3 drivers standing in crowded
 # rows; the sign-off's extraction read the same. A BUFx4f in their place
 # brings them to 283 ps.
+
+# A buffer of the driver's own type halfway along a net with one load. It
+# serves where the wire itself, not the driver, sets the slew.
+proc insert_repeater {net_name load_pin master} {
+  set net [$::block findNet $net_name]
+  set load [$::block findITerm $load_pin]
+  if {$net eq "NULL" || $load eq "NULL"} {
+    error "slew eco: no net $net_name or pin $load_pin in the database"
+  }
+  set driver_box [[[$net getFirstOutput] getInst] getBBox]
+  set load_box [[$load getInst] getBBox]
+  set x [expr {([$driver_box xMin] + [$load_box xMin]) / 2}]
+  set y [expr {([$driver_box yMin] + [$load_box yMin]) / 2}]
+
+  set name ${net_name}_repeater
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType [$net getSigType]
+  set repeater [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $output
+  $load disconnect
+  $load connect $output
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  return $repeater
+}
+
 # Drivers of nets whose far-end slew lies within slew_margin percent of the
 # limit at the slow corner, on extracted wires, are sized up in place among
 # the buffers of their Vt, the smallest that brings every load under the aim.
 # The sized cells are legalized with all other cells locked, and their nets
-# are routed again.
+# are routed again. A net with one load that no size brings under the aim
+# gets a repeater instead.
 proc slew_eco {slew_limit slew_margin rcx_rules min_layer max_layer time_limit} {
   set aim [expr {$slew_limit * (100.0 - $slew_margin) / 100.0}]
   extract_parasitics -ext_model_file $rcx_rules
@@ -99,6 +127,12 @@ proc slew_eco {slew_limit slew_margin rcx_rules min_layer max_layer time_limit} 
     if {$done} {
       puts [format "slew eco: %s %s -> %s, %.1f ps at its loads" [get_name $cell] $master [get_property $cell ref_name] $worst]
       lappend changed [$::block findInst [get_name $cell]]
+    } elseif {[llength $loads] == 1} {
+      replace_cell $cell $master
+      set net_name [get_full_name $net]
+      set repeater [insert_repeater $net_name [get_full_name [lindex $loads 0]] $master]
+      puts "slew eco: [$repeater getName] ($master) halfway along $net_name"
+      lappend changed $repeater
     } else {
       replace_cell $cell $master
       lappend left $pin
@@ -126,7 +160,7 @@ proc slew_eco {slew_limit slew_margin rcx_rules min_layer max_layer time_limit} 
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
