@@ -232,9 +232,10 @@ In run 011 the hold cells came to 10.59% of cell area (19,497 cells); run 012
 repairs the chain links in the shift mode and reaches 9.71%; run 013 came
 to 10.1%, and run 014, with the SLVT clock tree, to 8.49%.
 
-The partition's floorplan puts 1.296 um and 1.08 um of margin around a core
-of 120.53 x 117.18 um, so the die is larger than the specification's outline,
-and the top grows with it.
+Until run 014 the partition's floorplan put 1.296 um and 1.08 um of margin
+around a core of 120.53 x 117.18 um, so its die missed the specification's
+outline; from run 015 the die is 120.10 x 117.18 um and passes. The top's
+outline still misses, on its height.
 
 The cell report was seen to fail on a copy of the synthesized partition with
 three INVxp67 and one SLVT flop put in: it named the four cells and exited 1.
@@ -561,8 +562,16 @@ figure that sign-off reads, and neither is covered by a check.
   miss follows from it at present, but its flow does not repair what it
   means to.
 * The top's routed slew ECO sizes up only buffers that drive a net over 95%
-  of the slew limit; a net driven by a logic gate is left to the routed
-  repair and named in the stage's log.
+  of the slew limit, and puts a repeater on such a net only where it has one
+  load; a net driven by a logic gate, or a buffer's net with several loads
+  that no size cures, is left to the routed repair and named in the stage's
+  log.
+* The tree script hangs each bank's buffer pair on the nearest tree buffer
+  that is early enough by its own estimate, with no bound on the wire
+  between the pair. In run 015 that wire came to 392 um for ``u_bank13``
+  and broke the slew limit until the routed slew ECO split it. A bound in
+  the tree script itself was tried and lost 98 ps of setup elsewhere (run
+  015), so the ECO is what holds this limit.
 * The banks are clocked ahead of the registers on purpose, which spares
   hold cells on their inputs, but in run 014 the earliest bank clock pin
   came 159 ps ahead of the registers' mean arrival, where the tree script
