@@ -151,11 +151,10 @@ that the table is complete. It fails while no full sign-off report exists.
 Last results
 ------------
 
-The six checks were run on the finished databases of run 014 (``9_finish``
-of the partition, ``top_finish`` of the top): the scan shift and four-state
-checks before the top's sign-off, the targets after it, since their IR row
-reads its report. The figures below are from those runs; the scan and
-four-state figures did not change from run 012.
+The six checks were run on the finished databases of run 015 (``9_finish``
+of the partition, ``top_finish`` of the top), after each level's sign-off,
+since the targets' IR row reads its report. The figures below are from those
+runs; the scan and four-state figures did not change from run 012.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +174,7 @@ four-state figures did not change from run 012.
      - PASS: 918 cycles, none unknown
      - PASS: 2,201 samples, none unknown, one STATUS word
    * - targets
-     - FAIL (1 row)
+     - PASS
      - FAIL (2 rows)
 
 .. list-table:: Targets on the finished databases
@@ -187,28 +186,28 @@ four-state figures did not change from run 012.
      - top
    * - outline
      - 120.00 x 117.18 um, 516 x 322 um
-     - 123.12 x 119.34 um, FAIL
-     - 533.09 x 349.65 um, FAIL
+     - 120.10 x 117.18 um
+     - 520.99 x 347.49 um, FAIL
    * - aspect
      - 1.60:1
      -
-     - 1.525:1, FAIL
+     - 1.499:1, FAIL
    * - starting utilization
      - 53%
-     - 52.9% (3,328 um2 over 6,291 um2 of rows)
+     - 53.9% (3,328 um2 over 6,176 um2 of rows)
      -
    * - utilization after routing
      -
-     - 66.9%
-     - 26.5% of the rows (14,556 um2 over 54,846 um2)
+     - 67.9%
+     - 28.5% of the rows (14,846 um2 over 52,141 um2)
    * - SLVT instances
      - at most 28%
-     - 7.6% (1,982 of 25,965)
-     - 20.9% (20,457 of 97,969)
+     - 8.3% (2,145 of 25,953)
+     - 23.3% (23,695 of 101,520)
    * - hold cells
      - under 10% of cell area
-     - 5.09% (2,670 cells)
-     - 8.49% (14,737 cells)
+     - 5.29% (2,771 cells)
+     - 8.92% (15,501 cells)
    * - partition channels
      - at most 12 um
      -
@@ -223,14 +222,14 @@ four-state figures did not change from run 012.
      - PASS
    * - static IR drop
      - 1.0%, 2.0%
-     - 0.64%
-     - 1.79% (sign-off report)
+     - 0.70%
+     - 1.69% (sign-off report)
 
 Until run 012 the top's targets and chain trace read its last numbered
 stage, the placement; they now read the finished layout where there is one.
 In run 011 the hold cells came to 10.59% of cell area (19,497 cells); run 012
 repairs the chain links in the shift mode and reaches 9.71%; run 013 came
-to 10.1%, and run 014, with the SLVT clock tree, to 8.49%.
+to 10.1%, run 014, with the SLVT clock tree, to 8.49%, and run 015 to 8.92%.
 
 Until run 014 the partition's floorplan put 1.296 um and 1.08 um of margin
 around a core of 120.53 x 117.18 um, so its die missed the specification's
@@ -424,13 +423,21 @@ The partition alone was run on the folder of its whole sign-off pass (run
 
 The latest pin is a transpose buffer's clock (``u_tbuf1.u_macro/clk``).
 
+On the sign-off folders of run 015 (both levels), ``make flat-timing``
+passes every row in both modes at both corners: functional setup +17.4 ps at
+SS, hold +5.8 ps at FF, shift hold +18.9 ps at SS and +5.8 ps at FF, inside
+the partitions +22.5 ps setup at SS and +9.4 ps hold at FF. ``clk_core``
+arrives from 302.9 ps (``u_bank7.u_macro``) to 524.6 ps
+(``u_part3/u_reorder.out_value[11]``) with derates, within 595 ps, and
+spreads 81.7 ps over its registers. The partition alone (``make clock-flat
+FLAT_LEVEL=idg_part``) has ``clk_core`` from 178.8 to 223.5 ps and 44.7 ps of
+skew over its 5,952 registers, against 17.7 ps before its new floorplan. The
+run record of run 015 has the figures.
+
 On the sign-off folders of run 014 (the top) and run 011 (the partition),
-``make flat-timing`` passes every row in both modes at both corners:
-functional setup +18.4 ps at SS, hold +3.5 ps at FF, shift hold +0.4 ps at
-FF, inside the partitions +18.4 ps setup at SS and +9.9 ps hold at FF.
-``clk_core`` arrives from 351.9 ps (``u_bank10.u_macro``) to 562.5 ps
-(``u_part0/u_tbuf1.u_macro``) with derates, within 595 ps, and spreads
-79.6 ps over its registers. The tables are in the run record of run 014.
+the same passed with functional setup +18.4 ps at SS, hold +3.5 ps at FF and
+shift hold +0.4 ps at FF; ``clk_core`` arrived from 351.9 to 562.5 ps and
+spread 79.6 ps.
 
 ``make flat-timing`` was run on the sign-off folders of run 012 (the top)
 and run 011 (the partition). Every setup, hold, inside and boundary row
@@ -573,10 +580,11 @@ figure that sign-off reads, and neither is covered by a check.
   the tree script itself was tried and lost 98 ps of setup elsewhere (run
   015), so the ECO is what holds this limit.
 * The banks are clocked ahead of the registers on purpose, which spares
-  hold cells on their inputs, but in run 014 the earliest bank clock pin
-  came 159 ps ahead of the registers' mean arrival, where the tree script
-  aims at 80 ps. Setup and hold into and out of the banks pass at sign-off
+  hold cells on their inputs, but in run 015 the earliest bank clock pin
+  came 172 ps ahead of the clock's mean arrival (159 ps in run 014), where
+  the tree script aims at 80 ps. Setup and hold into and out of the banks pass at sign-off
   on their typical-only views; the flat skew row leaves the banks out, so
   no check of ours bounds the lead.
-* In run 014 the flat run reads shift hold at FF with 0.4 ps in hand on a
-  scan link, where sign-off reads 3.5 ps.
+* Hold at FF has little in hand: in run 015 sign-off reads +5.7 ps and the
+  flat run +5.8 ps, on scan links in both modes. In run 014 the flat run read
+  +0.4 ps in the shift mode where sign-off read +3.5 ps.

@@ -13,3 +13,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 012-shift-repair-and-grid,2026-12-23,idg_top,sign-off FAIL,3.8,0,8.6,no gcell edge short of tracks,0,15270,79054af,timing and IR (1.71/1.79%) met; clock slew (7 pins) and data slew (3 pins) open
 013-clock-sinks-and-slew,2026-12-23,idg_top,sign-off stopped after 10 checks,6.0 (flow),0,3.4 (flow),no gcell edge short of tracks,0 (router),14749,9b2bf80,clock sinks held; routed slew ECO; hold buffers 10.1% and insertion 606 ps in the flow
 014-slvt-clock-tree,2026-12-23,idg_top,SIGNOFF PASS,4.65,0,3.51,no gcell edge short of tracks,0,14556,325b0fe,SLVT clock tree; flat insertion 562.5 ps and register skew 79.6 ps; outlines open
+015-partition-outline,2026-12-23,idg_part,SIGNOFF PASS,12.8,0,9.4,0,0,4196,73e1504,die 120.096 x 117.180 um with no ring; core on the die edge first shorted south pins and dropped 1.58% on VSS
+015-partition-outline,2026-12-23,idg_top,SIGNOFF PASS,5.50,0,5.72,84 tracks on 82 edges (none short),0,14846,e181891,die 520.992 x 347.490 um; repeater on u_bank13's clock pair wire by the slew ECO; a 320 um pair cap missed setup by 85.8 ps and was reverted

@@ -11,7 +11,7 @@ list, at 1,067 MHz.
 
 ![Routed partition](doc/images/idg_part_routed.png)
 
-![Routed top, run 014](doc/images/idg_top_routed.png)
+![Routed top, run 015](doc/images/idg_top_routed.png)
 
 The design is described in `doc/`: the specification (plan, floorplan,
 clocking, derivations), the interface (ports, packets, numerics, ordering and
@@ -25,23 +25,27 @@ The RTL of both levels is complete at full size, with FFT_W = 20, and frozen
 (below). Both benches pass against the reference model, and the mutant check
 passes at both levels. Both levels are placed, routed and streamed to GDS,
 and both have been through the whole sign-off in both modes at every corner.
-The partition gives **SIGNOFF PASS** (runs 010 and 011, with its hand-off
-views), and the top gives **SIGNOFF PASS** (run 014, 29 checks passed,
-commit e33c05f). Our own checks pass at both levels except the outlines,
-which miss the specification's die sizes; they stand in `signoff/pending`
-with their figures and causes.
+The partition gives **SIGNOFF PASS** on the specification's outline (run 015,
+commit 73e1504, with its hand-off views), and the top gives **SIGNOFF PASS**
+(run 015, 29 checks passed, commit e181891), with its own hand-off views
+(`make views-top`). Our own checks pass at both levels except the top's
+outline, which misses the specification's die size and aspect; it stands in
+`signoff/pending` with its figures and cause.
 
 ## RTL freeze
 
 The RTL is frozen at commit ff17898 (the last change to `rtl/` and
 `designs/`, an assertion guard that leaves the netlist unchanged). Later RTL
-changes need a reason from a report, a review or a failing test. At the
-freeze:
+changes need a reason from a report, a review or a failing test. The
+outlines declared at the freeze were 123.12 x 119.34 um for the partition
+and 533.088 x 349.650 um for the top. From run 015 the partition's die is
+the specification's outline, with no ring, and the top shrank with it; no
+RTL changed. The outlines now are:
 
 | level | die | area | core |
 |---|---|---|---|
-| `idg_part` | 123.12 x 119.34 um | 14,693 um2 | 120.528 x 117.180 um (14,123 um2) |
-| `idg_top` | 533.088 x 349.650 um | 186,394 um2 | 182,599 um2, four partitions, 16 banks |
+| `idg_part` | 120.096 x 117.180 um | 14,073 um2 | 120.096 x 116.640 um (14,008 um2) |
+| `idg_top` | 520.992 x 347.490 um | 181,039 um2 | 177,310 um2, four partitions, 16 banks |
 
 The benches reach 99.8% of lines and 98.5% of branches at the partition and
 98.4% and 95.7% at the top (the sign-off's coverage check, run 011).
@@ -51,30 +55,31 @@ The benches reach 99.8% of lines and 98.5% of branches at the partition and
 Figures come from the run record named in the last column (`runs/`) or from
 the bench run named there, on the commit that the record names. Paths and
 power that touch the SRAMs rest on their typical-only timing views and are
-estimates. The top's figures are from run 014 (built at commit 325b0fe,
-signed off at e33c05f) unless the column says otherwise.
+estimates. Both levels' figures are from run 015 (the partition built and
+signed off at commit 73e1504, the top at e181891) unless the column says
+otherwise.
 
 | target | limit | idg_part | idg_top | status | source |
 |---|---|---|---|---|---|
-| clk_core setup (SS, 5% OCV, 30 ps) | >= 0 | +14.9 ps | +4.65 ps | met | runs 010, 014 |
-| hold (all corners, 8 ps) | >= 0 | +10.0 ps | +3.51 ps (FF) | met | runs 010, 014 |
-| scan shift at 100 MHz, setup | >= 0 | met | +170.0 ps (SS) | met | runs 010, 014 |
-| clk_core insertion, port to every sink, flat (with derates) | <= 595 ps | 176 ps mean inside | 351.9 to 562.5 ps | met | runs 006, 014 |
-| clk_core skew, flat, over registers | <= 100 ps | 17.5 ps | 79.6 ps (banks lead by design, from 351.9 ps) | met | runs 006, 014 |
-| clock slew at register pins (TT) | <= 60 ps | met | 37.4 ps | met | runs 010, 014 |
-| data slew (all corners) | <= 320 ps | met | 296.8 ps (SS) | met | runs 010, 014 |
-| starting utilization | 53% | 52.9% | n/a | met | run 010 |
-| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7 | met | runs 010, 014 |
-| channels between partitions | <= 12 um | n/a | 11.95 um | met | run 014 |
-| outline near 1.6:1 | 120.0 x 117.2 / 516 x 322 um | 123.1 x 119.3 um | 533.1 x 349.7 um, 1.525:1 | open | runs 010, 014 |
-| SLVT share of instances | <= 28% | 7.6% | 20.9% | met | runs 010, 014 |
-| hold buffers | < 10% of cell area | 5.1% | 8.5% | met | runs 010, 014 |
-| static IR drop | 1.0% / 2.0% | 0.64% | 1.59% VDD, 1.79% VSS | met | runs 010, 014 |
-| DRC (deck) and LVS | clean beyond stock blocks | clean | clean | met | runs 010, 014 |
+| clk_core setup (SS, 5% OCV, 30 ps) | >= 0 | +12.8 ps | +5.50 ps | met | run 015 |
+| hold (all corners, 8 ps) | >= 0 | +9.4 ps | +5.72 ps (FF) | met | run 015 |
+| scan shift at 100 MHz, setup | >= 0 | met | +219.7 ps (SS) | met | run 015 |
+| clk_core insertion, port to every sink, flat (with derates) | <= 595 ps | 178.8 to 223.5 ps alone | 302.9 to 524.6 ps | met | run 015 |
+| clk_core skew, flat, over registers | <= 100 ps | 44.7 ps alone | 81.7 ps (banks lead by design, from 302.9 ps) | met | run 015 |
+| clock slew at register pins (TT) | <= 60 ps | met | 47.7 ps | met | run 015 |
+| data slew (all corners) | <= 320 ps | met | 295.1 ps (SS) | met | run 015 |
+| starting utilization | 53% | 53.9% | n/a | met | run 015 |
+| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7 | met | run 015 |
+| channels between partitions | <= 12 um | n/a | 11.95 um | met | run 015 |
+| outline near 1.6:1 | 120.0 x 117.2 / 516 x 322 um | 120.1 x 117.2 um | 521.0 x 347.5 um, 1.499:1 | partition met, top open | run 015 |
+| SLVT share of instances | <= 28% | 8.3% | 23.3% | met | run 015 |
+| hold buffers | < 10% of cell area | 5.3% | 8.9% | met | run 015 |
+| static IR drop | 1.0% / 2.0% | 0.70% | 1.69% VDD, 1.15% VSS | met | run 015 |
+| DRC (deck) and LVS | clean beyond stock blocks | clean | clean | met | run 015 |
 | subgrid cycles (partition) | <= 8,192 | 8,192 | | met | bench workload |
 | subgrid interval (block) | <= 2,048 | | 1,970 | met | bench workload |
-| cells | estimates 26,000 / 17,000 | 21,124 synthesized, 25,965 routed | 38,061 synthesized, 97,969 routed | reported as is | runs 010, 014 |
-| sign-off | SIGNOFF PASS | PASS | PASS | met | runs 011, 014 |
+| cells | estimates 26,000 / 17,000 | 21,124 synthesized, 25,953 routed | 38,061 synthesized, 101,520 routed | reported as is | run 015 |
+| sign-off | SIGNOFF PASS | PASS | PASS | met | run 015 |
 
 ## Closed and open
 
@@ -89,15 +94,20 @@ through the whole sign-off with a recorded run; the crossing list; hold
 buffers, SLVT share, channels and pin sides at both levels.
 
 Also closed, from run 014: the top's whole sign-off (SIGNOFF PASS), flat
-timing across the hierarchy in both modes at both corners (`make
-flat-timing` on run 014's sign-off folders), the flat `clk_core` insertion
-and register skew, the clock and data slew limits.
+timing across the hierarchy in both modes at both corners, the flat
+`clk_core` insertion and register skew, the clock and data slew limits.
+From run 015: the partition's outline (120.096 x 117.180 um, no ring), both
+sign-offs again on it, flat timing on run 015's sign-off folders (shift hold
+at FF now +5.8 ps), and the top's hand-off views (LEF, Liberty and SPEF per
+corner, netlist, SDC of both modes).
 
-Open, each with its figure and cause in `signoff/pending`: the outlines of
-both levels. Weaknesses that no check covers are listed in *Gianyar-IDG
-checks outside sign-off*, section Known weaknesses; among them, the banks
-are clocked about 160 ps ahead of the registers' mean, twice the planned
-lead, and the flat run reads shift hold at FF with 0.4 ps in hand.
+Open, with its figure and cause in `signoff/pending`: the top's outline,
+520.99 x 347.49 um at 1.499:1, whose height the spine's buses hold (runs 004
+and 015). Weaknesses that no check covers are listed in *Gianyar-IDG checks
+outside sign-off*, section Known weaknesses; among them, the banks are
+clocked about 170 ps ahead of the clock's mean arrival, twice the planned
+lead, and only the routed slew ECO bounds the wire of a bank's clock buffer
+pair.
 
 ## Using it
 
