@@ -28,6 +28,15 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buff
 read_constraints 0
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
+
+# Last slew pass, with scan_en and scan_mode free
+# Under the functional case values the scan enable tree is constant, so no
+# repair sees its slew. The setup repair had left an INVx1 on 12 of its
+# inverters, which read 418 ps at sign-off against 320 ps. The case values
+# are taken off here, since a read of the SDC only adds to what is set.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10
+read_constraints 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/reports/8_route_congestion.rpt
