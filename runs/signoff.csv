@@ -2,18 +2,18 @@ name,figure,value
 idg_part,bench_measure_end_ns,33669
 idg_part,bench_measure_start_ns,10617
 idg_part,bench_subgrid_cycles,8192
-idg_part,cell_area_um2,4196.31
+idg_part,cell_area_um2,4187.54
 idg_part,core_area_um2,14008
 idg_part,die_area_um2,14072.8
 idg_part,excepted_endpoints,0
 idg_part,exceptions,4
-idg_part,hold_slack_ns,0.00944
+idg_part,hold_slack_ns,0.009716
 idg_part,period_ns,0.937
-idg_part,power_mw,43.0552
-idg_part,setup_slack_ns,0.012807
+idg_part,power_mw,43.0457
+idg_part,setup_slack_ns,0.022475
 idg_part,synth_cells,21124
 idg_part,timed_endpoints,25740
-idg_part,wire_length_um,153478
+idg_part,wire_length_um,153100
 idg_top,bench_subgrid_interval,1970
 idg_top,bench_subgrid_interval_max,3215
 idg_top,bench_tout_words_per_cycle,0.843
