@@ -151,8 +151,9 @@ that the table is complete. It fails while no full sign-off report exists.
 Last results
 ------------
 
-The six checks were run on the finished databases of run 015 (``9_finish``
-of the partition, ``top_finish`` of the top), after each level's sign-off,
+The six checks were run on the finished databases of run 016 for the
+partition and run 015 for the top (``9_finish`` and ``top_finish``), after
+each level's sign-off,
 since the targets' IR row reads its report. The figures below are from those
 runs; the scan and four-state figures did not change from run 012.
 
@@ -198,15 +199,15 @@ runs; the scan and four-state figures did not change from run 012.
      -
    * - utilization after routing
      -
-     - 67.9%
+     - 67.8%
      - 28.5% of the rows (14,846 um2 over 52,141 um2)
    * - SLVT instances
      - at most 28%
-     - 8.3% (2,145 of 25,953)
+     - 7.2% (1,859 of 25,903)
      - 23.3% (23,695 of 101,520)
    * - hold cells
      - under 10% of cell area
-     - 5.29% (2,771 cells)
+     - 5.12% (2,755 cells)
      - 8.92% (15,501 cells)
    * - partition channels
      - at most 12 um
@@ -222,7 +223,7 @@ runs; the scan and four-state figures did not change from run 012.
      - PASS
    * - static IR drop
      - 1.0%, 2.0%
-     - 0.70%
+     - 0.63%
      - 1.69% (sign-off report)
 
 Until run 012 the top's targets and chain trace read its last numbered
