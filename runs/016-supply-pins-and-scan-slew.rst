@@ -66,5 +66,16 @@ reads setup +10.33 ps and hold +10.23 ps after fill, with no routing
 violation; the routed slew ECO sized one driver (``load_slew336096``, BUFx3
 to BUFx4f, 282.2 ps at its loads), and the farthest register stands 49.9 um
 from its clock driver. Its hand-off views, picture and flow clock report are
-rebuilt. Its whole sign-off has not been run on this build yet; the README
-keeps run 015's sign-off figures for the top until it has.
+rebuilt. ``signoff run signoff/idg_top.toml --record`` on this build, at commit
+2a824bd, gave **SIGNOFF FAIL** on static IR drop alone::
+
+    FAIL  ir           1 of 2 items passed, 3638 s
+            fail drop/VDD: 2.0531 % (at most 2), 14.4 mV at clkbuf_4_0__f_clk_core (201.636, 221.13)
+    SIGNOFF FAIL idg_top (not signed off): 28 passed; failed: ir
+
+Setup (+18.4 ps) and hold (+9.4 ps) passed, as did every other check. The
+worst point is a clock buffer just below the partitions, where run 015 read
+1.69% on VDD. The cause was not analysed in this run; the record's figures
+were not kept in ``runs/signoff.csv``, which still holds run 015's for the
+top. The top's signed-off layout remains run 015's (commit e181891), and the
+item stands in ``signoff/pending``.

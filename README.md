@@ -30,8 +30,10 @@ commit 2a824bd, with its hand-off views). The top gave **SIGNOFF PASS** in
 run 015 (29 checks passed, commit e181891), with its own hand-off views
 (`make views-top`). Run 016 rebuilt both levels with the partition's supply
 pins on M6 alone; the top's layout from it (setup +10.3 ps and hold +10.2 ps
-in the flow, no routing violation) has not yet been through the whole
-sign-off, so the top's sign-off figures below are still run 015's. Our own
+in the flow, no routing violation) fails the whole sign-off on static IR
+drop alone (VDD 2.05% against 2.0%, run 016), so the top's signed-off
+layout and figures below remain run 015's; the miss stands in
+`signoff/pending`. Our own
 checks pass at both levels except the top's outline, which misses the
 specification's die size and aspect; it stands in `signoff/pending` with its
 figure and cause.
