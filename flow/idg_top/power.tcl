@@ -17,7 +17,30 @@ define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+# The M8 pairs are set so that one pair runs over the last rows below the
+# partitions. The partitions' grid cuts an M8 strap that comes within about
+# 2 um of a partition outside the channels (seen with straps ending 1.8 um
+# below: cut; 2.2 um below: kept), so the upper strap of that pair ends
+# 2.2 um below them. With the first pair centred 2.0 um above the core
+# edge, as before, the VDD strap of that pair was cut, and the rows below
+# the partitions, which hold the repair buffers on the partitions' south
+# pins, drew VDD up 20 um of M5 from the pair below: the top of run 016
+# failed static IR drop there (VDD 2.05% at the channel of u_part1). The
+# lowest pair may then start below the core edge, inside the die.
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_pitch 21.6
+set m8_partition_clearance 2.2
+set core_lly [expr {[[$block getCoreArea] yMin] / double([$block getDefUnits])}]
+set partition_lly [expr {[[[$block findInst u_part0] getBBox] yMin] / double([$block getDefUnits])}]
+set m8_pair_top [expr {$partition_lly - $m8_partition_clearance}]
+set m8_first_centre [expr {$m8_pair_top - $m8_width - $m8_spacing - $m8_width / 2.0 - $core_lly}]
+set m8_offset [expr {round(fmod($m8_first_centre, $m8_pitch) * 1000.0) / 1000.0}]
+if {$m8_offset < 0} {
+  set m8_offset [expr {$m8_offset + $m8_pitch}]
+}
+puts [format "power: M8 pairs from %.3f um above the core edge, pitch %.1f um" $m8_offset $m8_pitch]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 # M9 runs at half the M8 pitch. The sign-off's static analysis draws each
 # partition's current at its centre, and in run 011 u_part0 and u_part3,
 # whose centres lie 8.6 um from the nearest strap, dropped 3.1% against the
