@@ -61,7 +61,12 @@ def main():
     if empty:
         sys.exit(f"gds_merge: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout gives the same bytes: the
+    # sign-off of the level above checks that a block's GDS is the one that
+    # its own run passed on, and make may stream it again after a checkout.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"gds_merge: wrote {args.out}, {len(used)} cells under {args.top}")
 
 
