@@ -152,7 +152,7 @@ Last results
 ------------
 
 The six checks were run on the finished databases of run 016 for the
-partition and run 015 for the top (``9_finish`` and ``top_finish``), after
+partition and run 017 for the top (``9_finish`` and ``top_finish``), after
 each level's sign-off,
 since the targets' IR row reads its report. The figures below are from those
 runs; the scan and four-state figures did not change from run 012.
@@ -200,15 +200,15 @@ runs; the scan and four-state figures did not change from run 012.
    * - utilization after routing
      -
      - 67.8%
-     - 28.5% of the rows (14,846 um2 over 52,141 um2)
+     - 28.3% of the rows (14,768 um2 over 52,141 um2)
    * - SLVT instances
      - at most 28%
      - 7.2% (1,859 of 25,903)
-     - 23.3% (23,695 of 101,520)
+     - 23.8% (23,710 of 99,788)
    * - hold cells
      - under 10% of cell area
      - 5.12% (2,755 cells)
-     - 8.92% (15,501 cells)
+     - 9.27% (16,167 cells)
    * - partition channels
      - at most 12 um
      -
@@ -230,7 +230,8 @@ Until run 012 the top's targets and chain trace read its last numbered
 stage, the placement; they now read the finished layout where there is one.
 In run 011 the hold cells came to 10.59% of cell area (19,497 cells); run 012
 repairs the chain links in the shift mode and reaches 9.71%; run 013 came
-to 10.1%, run 014, with the SLVT clock tree, to 8.49%, and run 015 to 8.92%.
+to 10.1%, run 014, with the SLVT clock tree, to 8.49%, run 015 to 8.92% and
+run 017 to 9.27%.
 
 Until run 014 the partition's floorplan put 1.296 um and 1.08 um of margin
 around a core of 120.53 x 117.18 um, so its die missed the specification's
@@ -424,6 +425,17 @@ The partition alone was run on the folder of its whole sign-off pass (run
 
 The latest pin is a transpose buffer's clock (``u_tbuf1.u_macro/clk``).
 
+On the sign-off folders of run 017 (the top; the partition's is run 016's
+layout, signed off again at commit 72b4e1f), ``make flat-timing`` passes every
+row in both modes at both corners: functional setup +18.2 ps at SS, hold
++7.9 ps at FF, shift hold +29.8 ps at SS and +7.9 ps at FF, inside the
+partitions +29.5 ps setup at SS and +9.7 ps hold at FF. ``clk_core``
+arrives from 338.1 ps
+(``u_bank7.u_macro``) to 529.0 ps (``u_part0/u_reorder.out_value[11]``)
+with derates, within 595 ps, and spreads 66.2 ps over its registers, about
+a mean of 483.4 ps; ``clk_noc`` spreads 24.0 ps. The run record of run 017
+has the sign-off's figures.
+
 On the sign-off folders of run 015 (both levels), ``make flat-timing``
 passes every row in both modes at both corners: functional setup +17.4 ps at
 SS, hold +5.8 ps at FF, shift hold +18.9 ps at SS and +5.8 ps at FF, inside
@@ -582,10 +594,12 @@ figure that sign-off reads, and neither is covered by a check.
   015), so the ECO is what holds this limit.
 * The banks are clocked ahead of the registers on purpose, which spares
   hold cells on their inputs, but in run 015 the earliest bank clock pin
-  came 172 ps ahead of the clock's mean arrival (159 ps in run 014), where
-  the tree script aims at 80 ps. Setup and hold into and out of the banks pass at sign-off
+  came 172 ps ahead of the clock's mean arrival (159 ps in run 014, 145 ps
+  in run 017), where the tree script aims at 80 ps. Setup and hold into and out of the banks pass at sign-off
   on their typical-only views; the flat skew row leaves the banks out, so
   no check of ours bounds the lead.
 * Hold at FF has little in hand: in run 015 sign-off reads +5.7 ps and the
-  flat run +5.8 ps, on scan links in both modes. In run 014 the flat run read
+  flat run +5.8 ps, on scan links in both modes; in run 017 both read
+  +7.9 ps, on the scan link from ``u_link0.head_address[16]`` to
+  ``u_tile.pending_ut4[6]``. In run 014 the flat run read
   +0.4 ps in the shift mode where sign-off read +3.5 ps.

@@ -93,3 +93,20 @@ and sized one buffer. ``signoff run signoff/idg_top.toml --record`` at commit
 The worst VDD point is now a clock buffer in the corridor between bank
 groups at the spine's lower edge, about 10 um from the nearest M8 pair on
 either side. The record's figures replace run 015's in ``runs/signoff.csv``.
+
+Our own checks
+--------------
+
+On this build, after both sign-offs, ``make flat-timing`` passes every row
+in both modes at both corners: functional setup +18.2 ps at SS and hold
++7.9 ps at FF, shift hold +7.9 ps at FF, hold inside the partitions +9.7 ps
+at FF; ``clk_core`` arrives from 338.1 ps (``u_bank7.u_macro``) to 529.0 ps
+with derates and spreads 66.2 ps over its registers. ``make -k checks``
+passes scan shift (148 chains) and the four-state checks at both levels and
+every target row but the top's outline and aspect, which stand in
+``signoff/pending``::
+
+    SLVT instances      <= 28%    23.8% (23710 of 99788)                        pass
+    hold cell area      < 10%     9.27% (1368.7 um2 in 16167 named hold[0-9]*)  pass
+    static IR drop      <= 2.0%   1.26% (sign-off report)                       pass
+    targets idg_top: FAIL (2)

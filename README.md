@@ -11,7 +11,7 @@ list, at 1,067 MHz.
 
 ![Routed partition](doc/images/idg_part_routed.png)
 
-![Routed top, run 016](doc/images/idg_top_routed.png)
+![Routed top, run 017](doc/images/idg_top_routed.png)
 
 The design is described in `doc/`: the specification (plan, floorplan,
 clocking, derivations), the interface (ports, packets, numerics, ordering and
@@ -26,15 +26,13 @@ The RTL of both levels is complete at full size, with FFT_W = 20, and frozen
 passes at both levels. Both levels are placed, routed and streamed to GDS,
 and both have been through the whole sign-off in both modes at every corner.
 The partition gives **SIGNOFF PASS** on the specification's outline (run 016,
-commit 2a824bd, with its hand-off views). The top gave **SIGNOFF PASS** in
-run 015 (29 checks passed, commit e181891), with its own hand-off views
-(`make views-top`). Run 016 rebuilt both levels with the partition's supply
-pins on M6 alone; the top's layout from it (setup +10.3 ps and hold +10.2 ps
-in the flow, no routing violation) fails the whole sign-off on static IR
-drop alone (VDD 2.05% against 2.0%, run 016), so the top's signed-off
-layout and figures below remain run 015's; the miss stands in
-`signoff/pending`. Our own
-checks pass at both levels except the top's outline, which misses the
+commit 2a824bd, with its hand-off views; run again on this GDS at commit
+72b4e1f with the same figures). The top gives **SIGNOFF PASS** (run 017,
+29 checks passed, commit 72b4e1f), with its own hand-off views
+(`make views-top`). Run 016's top had failed static IR drop on VDD (2.05%
+against 2.0%); run 017 puts an M8 supply pair under the partitions' south
+edge, where the grid had lost one, and reads 1.26%. Our own checks and flat
+timing pass at both levels except the top's outline, which misses the
 specification's die size and aspect; it stands in `signoff/pending` with its
 figure and cause.
 
@@ -62,30 +60,31 @@ Figures come from the run record named in the last column (`runs/`) or from
 the bench run named there, on the commit that the record names. Paths and
 power that touch the SRAMs rest on their typical-only timing views and are
 estimates. The partition's figures are from run 016 (built and signed off
-at commit 2a824bd), the top's from run 015 (built and signed off at commit
-e181891), unless the column says otherwise.
+at commit 2a824bd), the top's from run 017 (built and signed off at commit
+72b4e1f, with flat timing and our target checks on that build), unless the
+column says otherwise.
 
 | target | limit | idg_part | idg_top | status | source |
 |---|---|---|---|---|---|
-| clk_core setup (SS, 5% OCV, 30 ps) | >= 0 | +22.5 ps | +5.50 ps | met | runs 016, 015 |
-| hold (all corners, 8 ps) | >= 0 | +9.7 ps | +5.72 ps (FF) | met | runs 016, 015 |
-| scan shift at 100 MHz, setup | >= 0 | met | +219.7 ps (SS) | met | run 015 |
-| clk_core insertion, port to every sink, flat (with derates) | <= 595 ps | 178.8 to 223.5 ps alone (run 015) | 302.9 to 524.6 ps | met | run 015 |
-| clk_core skew, flat, over registers | <= 100 ps | 44.7 ps alone (run 015) | 81.7 ps (banks lead by design, from 302.9 ps) | met | run 015 |
-| clock slew at register pins (TT) | <= 60 ps | 57.2 ps | 47.7 ps | met | runs 016, 015 |
-| data slew (all corners) | <= 320 ps | met | 295.1 ps (SS) | met | run 015 |
+| clk_core setup (SS, 5% OCV, 30 ps) | >= 0 | +22.5 ps | +18.8 ps | met | runs 016, 017 |
+| hold (all corners, 8 ps) | >= 0 | +9.7 ps | +7.9 ps (FF) | met | runs 016, 017 |
+| scan shift at 100 MHz, setup | >= 0 | met | +237.9 ps (SS) | met | run 017 |
+| clk_core insertion, port to every sink, flat (with derates) | <= 595 ps | 178.8 to 223.5 ps alone (run 015) | 338.1 to 529.0 ps | met | run 017 |
+| clk_core skew, flat, over registers | <= 100 ps | 44.7 ps alone (run 015) | 66.2 ps (banks lead by design, from 338.1 ps) | met | run 017 |
+| clock slew at register pins (TT) | <= 60 ps | 57.2 ps | 38.0 ps | met | runs 016, 017 |
+| data slew (all corners) | <= 320 ps | met | 290.2 ps (SS) | met | run 017 |
 | starting utilization | 53% | 53.9% | n/a | met | run 016 |
-| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7 | met | run 015 |
-| channels between partitions | <= 12 um | n/a | 11.95 um | met | run 015 |
-| outline near 1.6:1 | 120.0 x 117.2 / 516 x 322 um | 120.1 x 117.2 um | 521.0 x 347.5 um, 1.499:1 | partition met, top open | run 015 |
-| SLVT share of instances | <= 28% | 7.2% | 23.3% | met | runs 016, 015 |
-| hold buffers | < 10% of cell area | 5.1% | 8.9% | met | runs 016, 015 |
-| static IR drop | 1.0% / 2.0% | 0.63% | 1.69% VDD, 1.15% VSS | met | runs 016, 015 |
-| DRC (deck) and LVS | clean beyond stock blocks | clean | clean | met | run 015 |
+| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7 | met | runs 016, 017 |
+| channels between partitions | <= 12 um | n/a | 11.95 um | met | run 017 |
+| outline near 1.6:1 | 120.0 x 117.2 / 516 x 322 um | 120.1 x 117.2 um | 521.0 x 347.5 um, 1.499:1 | partition met, top open | runs 016, 017 |
+| SLVT share of instances | <= 28% | 7.2% | 23.8% | met | runs 016, 017 |
+| hold buffers | < 10% of cell area | 5.1% | 9.3% | met | runs 016, 017 |
+| static IR drop | 1.0% / 2.0% | 0.63% | 1.26% VDD, 1.06% VSS | met | runs 016, 017 |
+| DRC (deck) and LVS | clean beyond stock blocks | clean | clean | met | runs 016, 017 |
 | subgrid cycles (partition) | <= 8,192 | 8,192 | | met | bench workload |
 | subgrid interval (block) | <= 2,048 | | 1,970 | met | bench workload |
-| cells | estimates 26,000 / 17,000 | 21,124 synthesized, 25,903 routed | 38,061 synthesized, 101,520 routed | reported as is | run 015 |
-| sign-off | SIGNOFF PASS | PASS | PASS | met | run 015 |
+| cells | estimates 26,000 / 17,000 | 21,124 synthesized, 25,903 routed | 38,061 synthesized, 99,788 routed | reported as is | runs 016, 017 |
+| sign-off | SIGNOFF PASS | PASS | PASS | met | runs 016, 017 |
 
 ## Closed and open
 
@@ -105,14 +104,16 @@ timing across the hierarchy in both modes at both corners, the flat
 From runs 015 and 016: the partition's outline (120.096 x 117.180 um, no
 ring, supply pins on M6 alone), both sign-offs again on it, flat timing on run 015's sign-off folders (shift hold
 at FF now +5.8 ps), and the top's hand-off views (LEF, Liberty and SPEF per
-corner, netlist, SDC of both modes).
+corner, netlist, SDC of both modes). From run 017: the top's static IR drop
+(1.26% on VDD, against 2.05% in run 016), its sign-off, flat timing and
+target checks again on that layout.
 
 Open, with its figure and cause in `signoff/pending`: the top's outline,
 520.99 x 347.49 um at 1.499:1, whose height the spine's buses hold (runs 004
 and 015). Weaknesses that no check covers are listed in *Gianyar-IDG checks
 outside sign-off*, section Known weaknesses; among them, the banks are
-clocked about 170 ps ahead of the clock's mean arrival, twice the planned
-lead, and only the routed slew ECO bounds the wire of a bank's clock buffer
+clocked about 145 ps ahead of the clock's mean arrival (run 017), nearly
+twice the planned lead, and only the routed slew ECO bounds the wire of a bank's clock buffer
 pair.
 
 ## Using it
