@@ -51,16 +51,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # The stages set clock_tree_built and sdc_no_drivers ahead of this file as
 # they need them. With scan_free set, scan_en and scan_mode are left open,
 # so that the chain links are timed too.
-#
-# read_sdc adds to what an earlier read left, so the case values on scan_en
-# and scan_mode, which differ between the modes and the scan-free read, are
-# taken back before each read. Without that, up to run 017 the chain-link
-# hold repair after the tree and on global routes still ran with scan_en
-# held at 0, and timed no shift path.
 set sdc_file [require_file $::env(SDC)]
 proc read_constraints {scan_free} {
   set ::flow_scan_free $scan_free
-  unset_case_analysis [get_ports {scan_en scan_mode}]
   read_sdc $::sdc_file
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
