@@ -248,6 +248,9 @@ partition netlist with one ``SI`` pin tied low (the trace stops in chain 5), one
 with a flop's ``SE`` tied low (462 mismatches on chain 5), an RTL copy in which
 ``upd_drop`` has no reset (one unknown cycle), and a DEF with ``sg_valid`` moved
 to the south edge.
+The trace's one-clock rule was seen to fail later, in a scratch folder, on a
+copy of run 017's top netlist with one flop of chain 80 clocked from a
+``clk_noc`` leaf ("chain 80 is clocked by ['clk_core', 'clk_noc']").
 
 Mutants that survive
 --------------------
@@ -550,15 +553,24 @@ Known weaknesses
 ----------------
 
 These were found by reading the top's netlist and RTL while the crossing list
-was written. None is covered by a check of ours or by the sign-off command,
-which judges neither reset-domain crossings nor scan paths.
+was written. The sign-off command judges neither reset-domain crossings nor
+scan paths. The first item has since got a check in the top bench, and the
+third is covered by the scan trace, as each says.
 
 * ``u_tin_port.tin_ready`` and ``u_tout_port.tout_valid`` are cleared
   directly by the ``rst_noc_n`` pin through buffers, with no synchronizer.
   Their release is safe only because their D inputs are held low while
-  ``u_noc_reset_sync`` is still in reset, two ``clk_noc`` edges longer. No
-  assertion in the benches guards that term, so a later change to it would
-  not be flagged.
+  ``u_noc_reset_sync`` is still in reset, two ``clk_noc`` edges longer. The
+  top bench now guards that term at the ports: at every falling ``clk_noc``
+  edge, neither output may be high while ``rst_noc_n`` is low or within two
+  NoC periods of its release, before which the third edge cannot come. The
+  check was seen to fail once on each of two bad inputs, in scratch copies of
+  the RTL run in the simulator on the ``noc_reset`` test: ``tin_ready`` and
+  ``tout_valid`` loaded with 1 while the synchronized reset is still low
+  (the first miss at 41.4 ns, just after the power-on release, and more at
+  the later NoC resets). Forcing ``tin_ready`` to ignore ``hold`` alone was not caught,
+  because ``room`` is also low while the tile-in FIFO is held; the check
+  bounds the outputs, not each term of their D input.
 * The tile FIFOs clear their Gray pointers to zero from any value while a
   half is held. That is safe only because the other half is already held,
   and the hand-over relies on each reset lasting the specification's
@@ -566,21 +578,30 @@ which judges neither reset-domain crossings nor scan paths.
   the top bench's ``reset_length`` run holds the resets at that length.
 * ``u_core_reset_seen.stage1`` and ``u_noc_reset_seen.stage1`` are scan
   flops. The stitching keeps chains from ending on them, and the scan shift
-  simulation passes through them, but no check asks whether a chain enters
-  them from the other clock's domain.
+  simulation passes through them. Its chain trace also fails any chain whose
+  flops do not all share one clock port, so neither can be entered from the
+  other clock's domain unseen: on a copy of run 017's top netlist with the
+  clock pin of one flop of chain 80 moved onto a ``clk_noc`` leaf, the trace
+  stopped with "chain 80 is clocked by ['clk_core', 'clk_noc']". Entry from a
+  flop of the same clock is allowed and is not checked further.
 
 The next were found by reading the layout scripts; neither changes a
 figure that sign-off reads, and neither is covered by a check.
 
 * The partition's stage loader reads its constraints with ``read_sdc``,
-  which adds to what an earlier read left. Its chain-link hold repair
-  (``read_constraints 1``, scan enable meant to be open) therefore still
-  runs with the functional mode's case values, and its finish stage's shift
-  report keeps the functional false paths on the scan ports. The top's
-  loader clears both before each read (from run 012); the partition's does
-  not. The partition's whole sign-off passes hold in the shift mode, so no
-  miss follows from it at present, but its flow does not repair what it
-  means to.
+  which adds to what an earlier read left, so its scan-free hold repair
+  (``read_constraints 1``) still runs with ``scan_en`` and ``scan_mode``
+  held at 0. The chain links are timed all the same: the scan flops' ``SI``
+  hold check has an arc without a condition on ``SE``, so it is timed in the
+  functional mode too (the top's worst functional hold ends on an ``SI``
+  pin). What that repair leaves out are the paths of ``scan_en`` and
+  ``scan_mode`` themselves. A trial with the case values taken back before
+  each read (run 018, commit 3b3203e, taken back in a3ab33a) had that repair
+  find 1,032 endpoints where run 016's found 980, ended the partition's flow
+  at +5.8 ps of setup against +20.8 ps, and moved the top's tree so that a
+  clock gate stood 93.9 um from its driver, over the flow's 80 um bound. The
+  loader stays as signed off. The partition's whole sign-off passes hold in
+  the shift mode, so no miss follows from it at present.
 * The top's routed slew ECO sizes up only buffers that drive a net over 95%
   of the slew limit, and puts a repeater on such a net only where it has one
   load; a net driven by a logic gate, or a buffer's net with several loads

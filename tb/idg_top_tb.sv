@@ -158,6 +158,29 @@ module idg_top_tb;
     always @(posedge clk_core)
         core_cycle <= core_cycle + 1;
 
+    // NoC reset release. The pin clears tin_ready and tout_valid at once, and
+    // the NoC side leaves reset through a two-flop synchronizer in its own
+    // domain (interface, Resets). Neither output may therefore be high while
+    // rst_noc_n is low, nor before the third clk_noc edge after it rises,
+    // which comes no sooner than two NoC periods after the release. The time
+    // bound holds however close to an edge the release falls.
+    realtime noc_release_at = -1.0e9;
+    always @(posedge rst_noc_n)
+        noc_release_at = $realtime;
+
+    always @(negedge clk_noc) begin
+        if (!rst_noc_n || $realtime - noc_release_at < 2.0 * NOC_PERIOD) begin
+            if (tin_ready !== 1'b0)
+                miss($sformatf("tin_ready is %b %0s", tin_ready,
+                               rst_noc_n ? "within two NoC periods of rst_noc_n's release"
+                                         : "while rst_noc_n is low"));
+            if (tout_valid !== 1'b0)
+                miss($sformatf("tout_valid is %b %0s", tout_valid,
+                               rst_noc_n ? "within two NoC periods of rst_noc_n's release"
+                                         : "while rst_noc_n is low"));
+        end
+    end
+
     always @(posedge clk_noc)
         noc_cycle <= noc_cycle + 1;
 
