@@ -52,7 +52,9 @@ picture-part: build/idg_part/9_finish.odb
 		PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
 		> build/idg_part/logs/picture.log 2>&1 || { tail -20 build/idg_part/logs/picture.log; exit 1; }
 
-# Whole sign-off of the partition
+# Whole sign-off of the partition; SIGNOFF_FLAGS=--release applies the
+# release bars
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 signoff-part: build/idg_part/9_finish.odb $(PART_GDS) $(PART_VIEW_FILES)
-	$(SIGNOFF) run signoff/idg_part.toml
+	$(SIGNOFF) run signoff/idg_part.toml $(SIGNOFF_FLAGS)

@@ -104,6 +104,6 @@ picture-top: build/idg_top/top_finish.odb
 		PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
 		> build/idg_top/logs/picture.log 2>&1 || { tail -20 build/idg_top/logs/picture.log; exit 1; }
 
-# Whole sign-off of the top
+# Whole sign-off of the top, with SIGNOFF_FLAGS as for the partition
 signoff-top: build/idg_top/top_finish.odb $(TOP_GDS)
-	$(SIGNOFF) run signoff/idg_top.toml
+	$(SIGNOFF) run signoff/idg_top.toml $(SIGNOFF_FLAGS)
