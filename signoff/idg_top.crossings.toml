@@ -8,7 +8,7 @@ scheme = "other"
 from = ["rst_noc_n"]
 to = ["u_tin_port.tin_ready", "u_tout_port.tout_valid"]
 modes = ["func"]
-reason = "The pin clears tin_ready and tout_valid at once, and their D inputs stay low until the NoC reset synchronizer releases two edges later."
+reason = "The pin clears tin_ready and tout_valid at once, and their D inputs stay low until the NoC reset synchronizer releases two edges later; the top bench fails if either is high within two NoC periods of the release."
 
 # Reset synchronizers
 [[crossing]]
