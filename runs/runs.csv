@@ -20,3 +20,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 017-top-grid-under-partitions,2026-12-24,idg_top,SIGNOFF PASS,18.8,0,7.9,82 tracks on 80 edges (none short),0,14768,72b4e1f,M8 pairs set from the partitions so that one pair runs under them; IR drop VDD 1.26% VSS 1.06%; GDS merge without time stamps
 018-partition-scan-case-trial,2026-12-24,idg_part,9_finish (flow),5.8,0,9.6,not recorded,not measured,4193,3b3203e,scan case values cleared before each constraint read; taken back in a3ab33a
 018-partition-scan-case-trial,2026-12-24,idg_top,top_global_route stopped,not reached,not reached,not reached,no gcell edge short,not measured,not recorded,3b3203e,a clock gate 93.9 um from its leaf driver against the 80 um bound; taken back
+019-release,2026-12-24,idg_part,SIGNOFF PASS (release),22.5,0,9.7,0,0,4188,d2a48cd,rebuilt from an empty folder; equal byte for byte to run 016's layout
+019-release,2026-12-24,idg_top,SIGNOFF PASS (release),18.8,0,7.9,82 tracks on 80 edges (none short),0,14768,d2a48cd,rebuilt from an empty folder; equal byte for byte to run 017's layout; top bench checks the NoC reset release
