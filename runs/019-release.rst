@@ -5,7 +5,7 @@ Both levels were rebuilt from an empty build folder at commit a3ab33a's flow
 (the flow of runs 016 and 017; the commits after it change only the top
 bench, the crossing list's wording, the make targets and the records) with
 ``make -j2 views-part gds-part picture-part gds-top picture-top clock-top
-views-top PNR_THREADS=4``, in 30 minutes on this machine. Every stage's
+views-top PNR_THREADS=4``, in 20 minutes on this machine. Every stage's
 database came out equal, byte for byte, to the build that runs 016 and 017
 signed off: the partition's ``9_finish.def``, GDS, LEF, Liberty and SPEF,
 and the top's ``6_place.def``, ``top_global_route.def``, ``top_finish.def``,
@@ -22,7 +22,7 @@ No item is listed as pending for either level; the top's outline, which
 misses the specification's die size and aspect, is the project's own row
 and no check of the command's.
 
-Partition, 6 minutes::
+Partition, 7 minutes::
 
     PASS  slack        36 of 36 items passed
     PASS  ir           2 of 2 items passed
@@ -33,7 +33,7 @@ with setup/func/SS +22.5 ps (``sg_valid`` to ``u_parser.slot[0][64]``),
 hold/func/FF +9.7 ps, drop 0.57% on VDD and 0.63% on VSS, clock slew
 57.2 ps at TT, and 43.05 mW.
 
-Top, 86 minutes::
+Top, 90 minutes::
 
     PASS  bench        12 of 12 items passed
     PASS  mutants      2 of 2 items passed
