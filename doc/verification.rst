@@ -428,6 +428,12 @@ The partition alone was run on the folder of its whole sign-off pass (run
 
 The latest pin is a transpose buffer's clock (``u_tbuf1.u_macro/clk``).
 
+On the sign-off folders of run 019 (both levels rebuilt to the same layouts
+and signed off under the release bars), ``make flat-timing`` and ``make
+checks`` gave the same figures as on run 017's, below: every flat row passes,
+both scan shift simulations and all four four-state checks pass, and the
+top's target check fails only on its outline and aspect.
+
 On the sign-off folders of run 017 (the top; the partition's is run 016's
 layout, signed off again at commit 72b4e1f), ``make flat-timing`` passes every
 row in both modes at both corners: functional setup +18.2 ps at SS, hold

@@ -31,10 +31,13 @@ commit 2a824bd, with its hand-off views; run again on this GDS at commit
 29 checks passed, commit 72b4e1f), with its own hand-off views
 (`make views-top`). Run 016's top had failed static IR drop on VDD (2.05%
 against 2.0%); run 017 puts an M8 supply pair under the partitions' south
-edge, where the grid had lost one, and reads 1.26%. Our own checks and flat
-timing pass at both levels except the top's outline, which misses the
-specification's die size and aspect; it stands in `signoff/pending` with its
-figure and cause.
+edge, where the grid had lost one, and reads 1.26%. Run 019 rebuilt both levels from an
+empty build folder, equal byte for byte to those layouts, and both pass the
+sign-off command under its release bars (`make release`; SIGNOFF PASS with
+`--release`, 29 checks for the partition and 30 for the top, commit
+d2a48cd). Our own checks and flat timing pass at both levels except the
+top's outline, which misses the specification's die size and aspect; it
+stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -85,6 +88,7 @@ column says otherwise.
 | subgrid interval (block) | <= 2,048 | | 1,970 | met | bench workload |
 | cells | estimates 26,000 / 17,000 | 21,124 synthesized, 25,903 routed | 38,061 synthesized, 99,788 routed | reported as is | runs 016, 017 |
 | sign-off | SIGNOFF PASS | PASS | PASS | met | runs 016, 017 |
+| sign-off, release bars | SIGNOFF PASS with `--release` | PASS | PASS | met | run 019 |
 
 ## Closed and open
 
@@ -106,7 +110,8 @@ ring, supply pins on M6 alone), both sign-offs again on it, flat timing on run 0
 at FF now +5.8 ps), and the top's hand-off views (LEF, Liberty and SPEF per
 corner, netlist, SDC of both modes). From run 017: the top's static IR drop
 (1.26% on VDD, against 2.05% in run 016), its sign-off, flat timing and
-target checks again on that layout.
+target checks again on that layout. From run 019: both levels rebuilt from an empty
+folder to the same layouts, and signed off under the release bars.
 
 Open, with its figure and cause in `signoff/pending`: the top's outline,
 520.99 x 347.49 um at 1.499:1, whose height the spine's buses hold (runs 004
@@ -138,6 +143,7 @@ scan targets. Other targets:
 | `make views-top` | the top's hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC of both modes) beside its GDS |
 | `make signoff-part`, `make signoff-top` | the whole sign-off of one level |
 | `make signoff` | every level to GDS, both whole sign-offs, then our own checks and flat timing |
+| `make release` | the same with the sign-off command's release bars; start it on an empty build folder |
 | `make flat-timing` | flat timing and clock insertion across the hierarchy |
 | `make checks` | scan shift simulation, four-state check and targets at both levels |
 
