@@ -53,7 +53,14 @@ $(TOP_CLOCK_REPORT): build/idg_top/top_finish.odb flow/stages/top_clock_flat.tcl
 		$(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/stages/top_clock_flat.tcl > build/idg_top/logs/top_clock_flat.log 2>&1 \
 		|| { tail -30 build/idg_top/logs/top_clock_flat.log; echo "flat clock report of idg_top failed"; exit 1; }
 
-clock-top: $(TOP_CLOCK_REPORT)
+# Shape of the clk_core tree: trunk, branches to the partition pins, their
+# wire by layer and the pins' arrival at SS
+TOP_TRUNK_REPORT = build/idg_top/reports/top_clock_trunk.rpt
+$(TOP_TRUNK_REPORT): build/idg_top/top_finish.odb flow/stages/top_clock_trunk.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_PART_VIEWS)
+	@echo "idg_top: clock trunk report"
+	@$(call top_stage,top_clock_trunk,top_finish)
+
+clock-top: $(TOP_CLOCK_REPORT) $(TOP_TRUNK_REPORT)
 
 # Hand-off views of the routed top
 # Each corner's timing view and SPEF come from a session of their own.
