@@ -555,6 +555,22 @@ partition's parasitics read as the top's (88,919 loaded nets unannotated),
 a partition netlist with one flop's clock pin tied low (one unclocked pin),
 and a one-second time-out.
 
+The clock trunk report
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-top`` also writes ``reports/top_clock_trunk.rpt`` from the
+routed top: the chain of buffers from the ``clk_core`` port to each
+partition's clock pin, the part that all four share (the trunk), every
+net's routed length by layer, and each partition pin's arrival at SS on
+extracted wires. It is a report, with no limit of its own: the plan's
+trunk has none in the specification's limits. It stops when a partition
+pin is not reached from the port through buffers alone, or a tree net has
+no routing; it was seen to stop once, in a scratch folder, on a copy of run
+019's top with an inverter put in front of ``u_part2``'s clock pin. On run
+019's layout it reads a trunk of four buffers and 430.6 um of wire, 97.9% on
+M6 and M7, ending 8.3 um (x) and 9.4 um (y) from the die centre, and every
+partition pin six buffers from the port, with arrivals of 287.2 to 304.2 ps.
+
 Known weaknesses
 ----------------
 

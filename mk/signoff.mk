@@ -1,5 +1,5 @@
 # Every level from the checkout to GDS, its whole sign-off and hand-off views,
-# then our own checks.
+# the top's clock reports, then our own checks.
 # The levels run one after the other: the top's run needs the partition's pass,
 # and two whole runs do not fit the machine's memory together.
 .PHONY: signoff release
@@ -8,6 +8,7 @@ signoff:
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
 	$(MAKE) views-top
+	$(MAKE) clock-top
 	$(MAKE) checks
 	$(MAKE) flat-timing
 

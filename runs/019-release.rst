@@ -54,3 +54,30 @@ section Mutants that survive).
 The figures equal those of runs 016 and 017, as the layouts are the same,
 and the record check found them within its bounds; ``runs/signoff.csv`` was
 not rewritten, since a release run does not record.
+
+Clock trunk report on this layout
+---------------------------------
+
+``make clock-top`` at commit c1dd604's flow read the routed top of this run
+(GDS sha256 b9bf958b...340cb) and wrote ``reports/top_clock_trunk.rpt``,
+in part::
+
+    Trunk: the port's net and the buffers that every partition branch shares
+      net clk_core                        7.7 um (M5 7.3, M6 0.4)
+      buffer clkbuf_0_clk_core         BUFx12_ASAP7_75t_SL    at (4.2, 7.4)
+      net clknet_0_clk_core             157.5 um (M5 0.1, M6 104.4, M7 52.9)
+      buffer clkbuf_1_0_0_clk_core     BUFx6f_ASAP7_75t_SL    at (109.2, 60.6)
+      net clknet_1_0_0_clk_core         140.1 um (M5 0.1, M6 72.1, M7 67.8)
+      buffer clkbuf_2_0_0_clk_core     BUFx6f_ASAP7_75t_SL    at (181.9, 128.7)
+      net clknet_2_0_0_clk_core         125.2 um (M2 0.9, M3 0.2, M5 0.2, M6 69.6, M7 54.3)
+      buffer clkbuf_3_0_0_clk_core     BUFx12_ASAP7_75t_SL    at (252.2, 183.2)
+      trunk wire 430.6 um, 97.9% of it on M6 and M7; it parts 8.3 um (x) and 9.4 um (y) from the die centre
+      u_part0: 2 buffers below the trunk, 6 from the port; ... arrival 304.2 ps at SS
+      u_part1: 2 buffers below the trunk, 6 from the port; ... arrival 289.0 ps at SS
+      u_part2: 2 buffers below the trunk, 6 from the port; ... arrival 287.2 ps at SS
+      u_part3: 2 buffers below the trunk, 6 from the port; ... arrival 291.2 ps at SS
+
+The tree builder's tree thus has the planned trunk from the southwest pin to
+the die centre on M6 and M7 and the same depth to every partition pin; its
+branches are its own, not a drawn H (*Gianyar-IDG specification*, section
+Clocks).

@@ -112,6 +112,11 @@ corner, netlist, SDC of both modes). From run 017: the top's static IR drop
 (1.26% on VDD, against 2.05% in run 016), its sign-off, flat timing and
 target checks again on that layout. From run 019: both levels rebuilt from an empty
 folder to the same layouts, and signed off under the release bars.
+The clock trunk report (`make clock-top`) read run 019's routed top: the
+`clk_core` tree has the planned trunk, four buffers and 430.6 um of wire
+from the southwest pin, 97.9% of it on M6 and M7, ending 8.3 um (x) and
+9.4 um (y) from the die centre, and every partition pin six buffers from
+the port; its branches are the tree builder's, not a drawn H.
 
 Open, with its figure and cause in `signoff/pending`: the top's outline,
 520.99 x 347.49 um at 1.499:1, whose height the spine's buses hold (runs 004
@@ -142,9 +147,10 @@ scan targets. Other targets:
 | `make views-part` | partition clock tree, routing, finish and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make views-top` | the top's hand-off views (LEF, Liberty per corner, netlist, SPEF per corner, SDC of both modes) beside its GDS |
 | `make signoff-part`, `make signoff-top` | the whole sign-off of one level |
-| `make signoff` | every level to GDS, both whole sign-offs, then our own checks and flat timing |
+| `make signoff` | every level to GDS, both whole sign-offs, the top's clock reports, then our own checks and flat timing |
 | `make release` | the same with the sign-off command's release bars; start it on an empty build folder |
 | `make flat-timing` | flat timing and clock insertion across the hierarchy |
+| `make clock-top` | the top's flat clock latency and skew, and the clock trunk report (trunk, branches to the partition pins, wire by layer) |
 | `make checks` | scan shift simulation, four-state check and targets at both levels |
 
 Builds go to `build/`, which can be a link to a cache folder; nothing in it is
