@@ -358,6 +358,10 @@ Each run prints a table and writes it, with the worst paths, to
    * - skew, per clock
      - latest minus earliest arrival over registers, macros left out
      - at most 100 ps
+   * - skew over every pin, per clock
+     - latest minus earliest arrival over every register and macro clock
+       pin, as the specification states the limit
+     - at most 100 ps
    * - unclocked register pins
      - register and macro clock pins that no clock reaches, at SS
      - none
@@ -639,8 +643,9 @@ figure that sign-off reads, and neither is covered by a check.
   hold cells on their inputs, but in run 015 the earliest bank clock pin
   came 172 ps ahead of the clock's mean arrival (159 ps in run 014, 145 ps
   in run 017), where the tree script aims at 80 ps. Setup and hold into and out of the banks pass at sign-off
-  on their typical-only views; the flat skew row leaves the banks out, so
-  no check of ours bounds the lead.
+  on their typical-only views. Until the skew row over every pin was added,
+  no check of ours bounded the lead; on run 019's layout that row reads
+  190.9 ps against 100 ps and fails (``signoff/pending``).
 * Hold at FF has little in hand: in run 015 sign-off reads +5.7 ps and the
   flat run +5.8 ps, on scan links in both modes; in run 017 both read
   +7.9 ps, on the scan link from ``u_link0.head_address[16]`` to

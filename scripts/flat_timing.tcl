@@ -209,7 +209,10 @@ if {"timing" in $checks} {
 
 # Clock insertion and skew
 # Latency is the late arrival of the rising edge at each clock pin, from the
-# clock port, with the constraints' derates. Skew counts registers only.
+# clock port, with the constraints' derates. Skew is given over the
+# registers and over every clock pin, the banks and transpose buffers
+# included. The banks are clocked ahead of the registers on purpose, so
+# the second figure is the wider.
 if {"clock" in $checks && $corner eq "slow"} {
   set macro_cells {fakeram_256x128 fakeram7_256x256}
   set clocked {}
@@ -257,6 +260,8 @@ if {"clock" in $checks && $corner eq "slow"} {
     }
     add_row "$clock skew" [format "%.1f ps over %d registers" $skew [llength $register_latencies]] "<= $skew_limit" \
       [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+    add_row "$clock skew, every pin" [format "%.1f ps over %d pins" [expr {$maximum - $minimum}] [llength $latencies]] "<= $skew_limit" \
+      [expr {$maximum - $minimum <= $skew_limit ? "PASS" : "FAIL"}]
     add_row "$clock earliest pin" [format "%.1f ps at %s" {*}$first] "" -
     add_row "$clock latest pin" [format "%.1f ps at %s" {*}$last] "" -
   }

@@ -73,7 +73,8 @@ column says otherwise.
 | hold (all corners, 8 ps) | >= 0 | +9.7 ps | +7.9 ps (FF) | met | runs 016, 017 |
 | scan shift at 100 MHz, setup | >= 0 | met | +237.9 ps (SS) | met | run 017 |
 | clk_core insertion, port to every sink, flat (with derates) | <= 595 ps | 178.8 to 223.5 ps alone (run 015) | 338.1 to 529.0 ps | met | run 017 |
-| clk_core skew, flat, over registers | <= 100 ps | 44.7 ps alone (run 015) | 66.2 ps (banks lead by design, from 338.1 ps) | met | run 017 |
+| clk_core skew, flat, over registers | <= 100 ps | 44.7 ps alone (run 015) | 66.2 ps | met | run 017 |
+| clk_core skew, flat, over every register and macro pin | <= 100 ps | 44.7 ps alone (run 015) | 190.9 ps (banks from 337.9 ps, registers 462.8 to 529.0 ps) | top open | run 019 |
 | clock slew at register pins (TT) | <= 60 ps | 57.2 ps | 38.0 ps | met | runs 016, 017 |
 | data slew (all corners) | <= 320 ps | met | 290.2 ps (SS) | met | run 017 |
 | starting utilization | 53% | 53.9% | n/a | met | run 016 |
@@ -120,7 +121,11 @@ the port; its branches are the tree builder's, not a drawn H.
 
 Open, with its figure and cause in `signoff/pending`: the top's outline,
 520.99 x 347.49 um at 1.499:1, whose height the spine's buses hold (runs 004
-and 015). Weaknesses that no check covers are listed in *Gianyar-IDG checks
+and 015); and the `clk_core` skew counted over every register and macro
+clock pin, as the specification states the limit, 190.9 ps against 100 ps
+on run 019's layout, because the banks are clocked ahead of the registers
+on purpose. Our flat timing counted registers alone until it was given this
+row (66.2 ps). Weaknesses that no check covers are listed in *Gianyar-IDG checks
 outside sign-off*, section Known weaknesses; among them, the banks are
 clocked about 145 ps ahead of the clock's mean arrival (run 017), nearly
 twice the planned lead, and only the routed slew ECO bounds the wire of a bank's clock buffer
