@@ -22,3 +22,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 018-partition-scan-case-trial,2026-12-24,idg_top,top_global_route stopped,not reached,not reached,not reached,no gcell edge short,not measured,not recorded,3b3203e,a clock gate 93.9 um from its leaf driver against the 80 um bound; taken back
 019-release,2026-12-24,idg_part,SIGNOFF PASS (release),22.5,0,9.7,0,0,4188,d2a48cd,rebuilt from an empty folder; equal byte for byte to run 016's layout
 019-release,2026-12-24,idg_top,SIGNOFF PASS (release),18.8,0,7.9,82 tracks on 80 edges (none short),0,14768,d2a48cd,rebuilt from an empty folder; equal byte for byte to run 017's layout; top bench checks the NoC reset release
+020-bank-clock-trial,2026-12-24,idg_top,top_finish (trial),11.5,0,not measured,not recorded,not measured,14979,uncommitted on fe5ed10,banks' lead 15 ps with a trim; flat skew over every pin 105.1 ps; hold buffers 10.05%; not adopted

@@ -125,7 +125,10 @@ and 015); and the `clk_core` skew counted over every register and macro
 clock pin, as the specification states the limit, 190.9 ps against 100 ps
 on run 019's layout, because the banks are clocked ahead of the registers
 on purpose. Our flat timing counted registers alone until it was given this
-row (66.2 ps). Weaknesses that no check covers are listed in *Gianyar-IDG checks
+row (66.2 ps). A trial with the banks 15 ps ahead and a trim step (run 020)
+read 105.1 ps and 10.05% hold buffers, over both limits, and was not
+adopted; a second version, which trims again on extracted wires, is on the
+branch `bank-lead` and has not been run. Weaknesses that no check covers are listed in *Gianyar-IDG checks
 outside sign-off*, section Known weaknesses; among them, the banks are
 clocked about 145 ps ahead of the clock's mean arrival (run 017), nearly
 twice the planned lead, and only the routed slew ECO bounds the wire of a bank's clock buffer
