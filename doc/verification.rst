@@ -436,7 +436,10 @@ On the sign-off folders of run 019 (both levels rebuilt to the same layouts
 and signed off under the release bars), ``make flat-timing`` and ``make
 checks`` gave the same figures as on run 017's, below: every flat row passes,
 both scan shift simulations and all four four-state checks pass, and the
-top's target check fails only on its outline and aspect.
+top's target check fails only on its outline and aspect. Run again at commit
+fe5ed10, with the row for skew over every clock pin, flat timing fails that
+row in the functional and shift modes at SS (190.9 ps against 100 ps) and
+passes every other.
 
 On the sign-off folders of run 017 (the top; the partition's is run 016's
 layout, signed off again at commit 72b4e1f), ``make flat-timing`` passes every

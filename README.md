@@ -36,8 +36,10 @@ empty build folder, equal byte for byte to those layouts, and both pass the
 sign-off command under its release bars (`make release`; SIGNOFF PASS with
 `--release`, 29 checks for the partition and 30 for the top, commit
 d2a48cd). Our own checks and flat timing pass at both levels except the
-top's outline, which misses the specification's die size and aspect; it
-stands in `signoff/pending` with its figure and cause.
+top's outline, which misses the specification's die size and aspect, and
+the `clk_core` skew over every register and macro clock pin (190.9 ps
+against 100 ps, run 019), where the banks are clocked ahead of the
+registers; both stand in `signoff/pending` with their figures and causes.
 
 ## RTL freeze
 
