@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_subgrid_cycles"    # steady-state cycles between subgrid headers
 max = 8192
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze, 120.096 x 117.180 um at 53% starting utilization
+max = 14100

@@ -67,3 +67,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_subgrid_interval"  # mean cycles between accepted subgrids, steady state
 max = 2048
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze, 520.992 x 347.490 um; a reshape toward 1.6:1 stays inside it
+max = 181100
