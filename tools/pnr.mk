@@ -80,3 +80,17 @@ build/idg_part/idg_part_%.lib: build/idg_part/6_place.odb build/idg_part/idg_par
 	@$(call pnr_run,part,timing_view,6_place,$*)
 
 abstract-part: build/idg_part/idg_part.lef build/idg_part/idg_part_slow.lib build/idg_part/idg_part_typical.lib build/idg_part/idg_part_fast.lib
+
+# Trial global route of the placed top, its congestion map and a picture of
+# the placement, for judging a floorplan before the back end
+.PHONY: route-trial-top
+route-trial-top: build/idg_top/6_place.odb
+	@echo "idg_top: trial global route"
+	@$(call pnr_run,top,route_trial,6_place)
+	$(PYTHON_EXE) scripts/congestion_map.py --guides build/idg_top/trial/route_trial.guide \
+		--def build/idg_top/6_place.def --macro fakeram7_256x256:33.25:84.0 \
+		--macro idg_part:$(shell awk '/^MACRO idg_part/{m=1} m&&/SIZE/{print $$2":"$$4; exit}' build/idg_part/idg_part.lef) \
+		--out build/idg_top/trial/congestion.png
+	PICTURE_LEFS="$(TOP_GDS_LEFS)" PICTURE_DEF=build/idg_top/6_place.def PICTURE_PNG=build/idg_top/trial/placement.png \
+		PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
+		> build/idg_top/logs/picture_trial.log 2>&1 || { tail -20 build/idg_top/logs/picture_trial.log; exit 1; }
