@@ -211,9 +211,16 @@ if {"timing" in $checks} {
 # Latency is the late arrival of the rising edge at each clock pin, from the
 # clock port, with the constraints' derates. Skew is given over the
 # registers and over every clock pin, the banks and transpose buffers
-# included. The banks are clocked ahead of the registers on purpose, so
-# the second figure is the wider.
-if {"clock" in $checks && $corner eq "slow"} {
+# included. The limits hold at SS; at FF the figures are given for the
+# chip's clock budget, unjudged.
+proc clock_verdict {pass} {
+  if {$::corner ne "slow"} {
+    return -
+  }
+  return [expr {$pass ? "PASS" : "FAIL"}]
+}
+
+if {"clock" in $checks} {
   set macro_cells {fakeram_256x128 fakeram7_256x256}
   set clocked {}
   foreach clock [lmap one [all_clocks] {get_name $one}] {
@@ -254,14 +261,14 @@ if {"clock" in $checks && $corner eq "slow"} {
     set figure [format "max %.1f, min %.1f, mean %.1f ps (%d pins)" $maximum $minimum $mean [llength $latencies]]
     # The clk_noc tree has no insertion limit of its own, only the skew limit.
     if {$clock eq "clk_core"} {
-      add_row "$clock insertion" $figure "<= $insertion_limit" [expr {$maximum <= $insertion_limit ? "PASS" : "FAIL"}]
+      add_row "$clock insertion" $figure "<= $insertion_limit" [clock_verdict [expr {$maximum <= $insertion_limit}]]
     } else {
       add_row "$clock insertion" $figure "" -
     }
     add_row "$clock skew" [format "%.1f ps over %d registers" $skew [llength $register_latencies]] "<= $skew_limit" \
-      [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+      [clock_verdict [expr {$skew <= $skew_limit}]]
     add_row "$clock skew, every pin" [format "%.1f ps over %d pins" [expr {$maximum - $minimum}] [llength $latencies]] "<= $skew_limit" \
-      [expr {$maximum - $minimum <= $skew_limit ? "PASS" : "FAIL"}]
+      [clock_verdict [expr {$maximum - $minimum <= $skew_limit}]]
     add_row "$clock earliest pin" [format "%.1f ps at %s" {*}$first] "" -
     add_row "$clock latest pin" [format "%.1f ps at %s" {*}$last] "" -
   }
