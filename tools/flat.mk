@@ -29,9 +29,9 @@ flat_run = dir=$(FLAT_DIR)/$(FLAT_LEVEL)/$(1)_$(2); mkdir -p $$dir; rm -f $$dir/
 flat-timing:
 	@failed=0; \
 	$(call flat_run,func,slow,timing clock); \
-	$(call flat_run,func,fast,timing); \
+	$(call flat_run,func,fast,timing clock); \
 	$(call flat_run,shift,slow,timing clock); \
-	$(call flat_run,shift,fast,timing); \
+	$(call flat_run,shift,fast,timing clock); \
 	exit $$failed
 
 clock-flat:
