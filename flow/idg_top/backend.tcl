@@ -34,11 +34,10 @@ set bank_clock_buffer BUFx12_ASAP7_75t_L
 set bank_pair_delay 90
 set bank_wire_delay 0.35
 set clock_delay_step 30
-# The banks are clocked this far ahead of the registers' mean arrival, which
-# spares hold buffers on their inputs (50 ps of hold at every corner) and
-# gives their reads time. At 40 ps ahead, hold buffers came to 11.7% of cell
-# area (run 010). The top's registers alone spread over 110 ps (run 009), so
-# the banks do not set the flat skew.
+# The banks are hung this far ahead of the registers' mean arrival, on
+# placement estimates, and trimmed to their routed place in the ECO stage.
+# A lower lead here hung them on leaf buffers that also drive partition
+# pins, which moved the registers' arrivals (run 020).
 set bank_clock_lead 80
 
 # Repair

@@ -25,6 +25,178 @@ set clock_slew_aim 55
 source tools/hooks/clock_slew_repair.tcl
 clock_slew_repair $clock_slew_aim $rcx_rules $min_routing_layer $max_routing_layer $detailed_route_time_limit
 
+# Bank clock trim
+# The banks are hung on the register tree at the tree stage, on placement
+# estimates, 80 ps ahead of the registers. Routed, they came 35 to 70 ps
+# earlier still, and the skew over every register and macro clock pin read
+# 190.9 ps flat, against 100 ps (run 019). A trim on placement estimates fell
+# short for that reason (run 020). Here each bank gets delay buffers between
+# its pin buffer and its clock pin, chosen on extracted wires, so that it
+# arrives bank_routed_lead ahead of the mean of the top's clk_core registers.
+# The tree itself is left as it is, because moving the banks' hang point
+# changed the registers' arrivals and the scan links' hold in run 020.
+set bank_routed_lead 25
+set bank_delay_buffer BUFx12_ASAP7_75t_L
+set bank_trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+extract_parasitics -ext_model_file $rcx_rules
+file mkdir $results/tmp
+write_spef $results/tmp/bank_trim.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/tmp/bank_trim.spef
+}
+
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Top registers of clk_core
+set register_arrivals {}
+foreach pin [get_pins -quiet [all_registers -clock clk_core -clock_pins]] {
+  set master [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] getName]
+  if {$master eq $bank_master || $master eq $partition_master || [string match ICG* $master]} {
+    continue
+  }
+  lappend register_arrivals [pin_arrival [get_full_name $pin]]
+}
+if {[llength $register_arrivals] < 100} {
+  error "bank trim: only [llength $register_arrivals] clk_core register pins found"
+}
+set register_arrivals [lsort -real $register_arrivals]
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set bank_target [expr {$register_mean - $bank_routed_lead}]
+puts [format "bank trim: %d top registers at %.1f to %.1f ps, mean %.1f; bank target %.1f ps (SS, extracted)" \
+  [llength $register_arrivals] [lindex $register_arrivals 0] [lindex $register_arrivals end] $register_mean $bank_target]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    puts [format "bank trim: partition pin %s/%s at %.1f ps" [$inst getName] $partition_clock_pin \
+      [pin_arrival [$inst getName]/$partition_clock_pin]]
+  }
+}
+
+# A buffer between a driver and its one load, placed at the driver
+proc insert_after {driver_inst master name} {
+  set input [[$driver_inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$input getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "bank trim: [$input getName] has [llength $loads] loads, expected one"
+  }
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set load [lindex $loads 0]
+  $load disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $load connect $output
+  $buffer setLocation [[$driver_inst getBBox] xMin] [[$driver_inst getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Take out a buffer that insert_after placed
+proc remove_last {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set load ""
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
+  $load disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $load connect $input
+}
+
+global_route -start_incremental
+set trimmed {}
+set touched_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  set bank [$inst getName]
+  set pin $bank/$bank_clock_pin
+  set net [[$inst findITerm $bank_clock_pin] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![is_clock_buffer $driver]} {
+    error "bank trim: $pin is driven by [$driver getName], not a clock buffer"
+  }
+  set before [pin_arrival $pin]
+  lappend touched_nets $net
+
+  # Whole delay buffers while one more stays short of the target, then the
+  # last one's size, or none, for the nearest arrival
+  set count 0
+  set last $driver
+  set short_arrival $before
+  while {$short_arrival < $bank_target} {
+    if {$count >= 12} {
+      error "bank trim: $bank still short of its target after $count buffers"
+    }
+    set buffer [insert_after $last $bank_delay_buffer ${bank}_clock_trim$count]
+    lappend trimmed $buffer
+    set arrival [pin_arrival $pin]
+    if {$arrival > $bank_target} {
+      set best_master ""
+      set best_error [expr {$bank_target - $short_arrival}]
+      foreach master $bank_trim_masters {
+        replace_cell [get_cells [$buffer getName]] $master
+        set error [expr {abs([pin_arrival $pin] - $bank_target)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best_master $master
+        }
+      }
+      if {$best_master eq ""} {
+        remove_last $buffer
+        set trimmed [lrange $trimmed 0 end-1]
+      } else {
+        replace_cell [get_cells [$buffer getName]] $best_master
+        incr count
+      }
+      break
+    }
+    set last $buffer
+    set short_arrival $arrival
+    incr count
+  }
+  puts [format "bank trim: %s from %.1f to %.1f ps through %d delay buffers, target %.1f ps (FF %.1f ps)" \
+    $bank $before [pin_arrival $pin] $count $bank_target [get_property [get_pins $pin] arrival_min_rise]]
+}
+
+# Legalize the new buffers alone, then route their nets
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $trimmed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach net $touched_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_time_limit $detailed_route_time_limit -verbose 1
+
 # Repair on extracted wires
 # The router's own repair extracts, repairs, routes the changed nets again
 # and takes back any round that loses. OpenROAD's commands have no such
