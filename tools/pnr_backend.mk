@@ -16,12 +16,23 @@ finish-part: part-finish
 PART_VIEWS = build/idg_part/views
 PART_VIEW_CORNERS = slow typical fast
 
-$(PART_VIEWS)/idg_part_%.lib $(PART_VIEWS)/idg_part_%.spef: build/idg_part/9_finish.odb flow/stages/views_timing.tcl $(BACKEND_SCRIPTS)
+# The views and the GDS run again when the routed partition's sum or their
+# own scripts change in content, not when a checkout leaves newer dates.
+view_sum = { sha256sum $(2) | cut -d' ' -f1; cat $(1); echo $(PNR) $(PNR_THREADS); } | sha256sum | cut -d' ' -f1 > $(3).new; \
+	if cmp -s $(3).new $(3); then rm $(3).new; else mv $(3).new $(3); fi
+
+build/idg_part/views.sum: FORCE build/idg_part/9_finish.sum
+	@$(call view_sum,build/idg_part/9_finish.sum,flow/stages/views_timing.tcl flow/stages/views_abstract.tcl $(BACKEND_SCRIPTS),$@)
+
+build/idg_part/gds.sum: FORCE build/idg_part/9_finish.sum
+	@$(call view_sum,build/idg_part/9_finish.sum,scripts/gds_merge.py,$@)
+
+$(PART_VIEWS)/idg_part_%.lib $(PART_VIEWS)/idg_part_%.spef: build/idg_part/views.sum | build/idg_part/9_finish.odb
 	@echo "idg_part: views at $*"
 	@$(call pnr_run,part,views_timing,9_finish,$*)
 
 $(PART_VIEWS)/idg_part.lef $(PART_VIEWS)/idg_part.v $(PART_VIEWS)/idg_part.func.sdc $(PART_VIEWS)/idg_part.shift.sdc &: \
-		build/idg_part/9_finish.odb flow/stages/views_abstract.tcl $(BACKEND_SCRIPTS)
+		build/idg_part/views.sum | build/idg_part/9_finish.odb
 	@echo "idg_part: abstract, netlist and constraints"
 	@$(call pnr_run,part,views_abstract,9_finish,slow)
 
@@ -33,7 +44,7 @@ PART_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(part_MACRO_LEFS)
 PART_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PART_GDS): build/idg_part/9_finish.odb scripts/gds_merge.py
+$(PART_GDS): build/idg_part/gds.sum | build/idg_part/9_finish.odb
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/gds_merge.py --def build/idg_part/9_finish.def \
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(PART_GDS_LEFS)) \

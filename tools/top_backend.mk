@@ -66,7 +66,14 @@ clock-top: $(TOP_CLOCK_REPORT) $(TOP_TRUNK_REPORT)
 # Each corner's timing view and SPEF come from a session of their own.
 TOP_VIEWS = build/idg_top/views
 TOP_VIEW_CORNERS = slow typical fast
-TOP_VIEW_INPUTS = build/idg_top/top_finish.odb $(TOP_BACKEND_SCRIPTS) $(TOP_PART_VIEWS) $(top_SDC) constraints/idg_top.shift.sdc
+TOP_VIEW_INPUTS = build/idg_top/views.sum | build/idg_top/top_finish.odb
+
+build/idg_top/views.sum: FORCE build/idg_top/top_finish.sum
+	@$(call view_sum,build/idg_top/top_finish.sum,flow/stages/top_views_timing.tcl flow/stages/top_views_abstract.tcl \
+		$(TOP_BACKEND_SCRIPTS) $(TOP_PART_VIEWS) $(top_SDC) constraints/idg_top.shift.sdc,$@)
+
+build/idg_top/gds.sum: FORCE build/idg_top/top_finish.sum build/idg_part/gds.sum
+	@$(call view_sum,build/idg_top/top_finish.sum build/idg_part/gds.sum,scripts/gds_merge.py,$@)
 
 top_view = mkdir -p build/idg_top/logs && \
 	LEVEL=idg_top RESULTS=build/idg_top THREADS=$(PNR_THREADS) CORNER=$(2) NETLIST=$(top_NETLIST) SDC=$(top_SDC) \
@@ -74,12 +81,12 @@ top_view = mkdir -p build/idg_top/logs && \
 	$(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/stages/$(1).tcl > build/idg_top/logs/$(1)_$(2).log 2>&1 \
 	|| { tail -30 build/idg_top/logs/$(1)_$(2).log; echo "$(1) of idg_top at $(2) failed"; exit 1; }
 
-$(TOP_VIEWS)/idg_top_%.lib $(TOP_VIEWS)/idg_top_%.spef &: $(TOP_VIEW_INPUTS) flow/stages/top_views_timing.tcl
+$(TOP_VIEWS)/idg_top_%.lib $(TOP_VIEWS)/idg_top_%.spef &: $(TOP_VIEW_INPUTS)
 	@echo "idg_top: views at $*"
 	@$(call top_view,top_views_timing,$*)
 
 $(TOP_VIEWS)/idg_top.lef $(TOP_VIEWS)/idg_top.v $(TOP_VIEWS)/idg_top.func.sdc $(TOP_VIEWS)/idg_top.shift.sdc &: \
-		$(TOP_VIEW_INPUTS) flow/stages/top_views_abstract.tcl
+		$(TOP_VIEW_INPUTS)
 	@echo "idg_top: abstract, netlist and constraints"
 	@$(call top_view,top_views_abstract,slow)
 
@@ -97,7 +104,7 @@ TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(abspath build/idg_part/views/idg_part.lef)
 TOP_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath build/idg_part/views/idg_part.gds)
 
-$(TOP_GDS): build/idg_top/top_finish.odb build/idg_part/views/idg_part.gds scripts/gds_merge.py
+$(TOP_GDS): build/idg_top/gds.sum | build/idg_top/top_finish.odb $(PART_GDS)
 	$(PYTHON_EXE) scripts/gds_merge.py --def build/idg_top/top_finish.def \
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_GDS_LEFS)) \
 		$(addprefix --gds ,$(TOP_GDS_CELLS)) --allow-empty 'fakeram*' --top idg_top --out $@
