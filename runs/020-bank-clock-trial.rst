@@ -65,12 +65,9 @@ pin, and the growth (1,771 cells) lies on scan links in ``u_link2`` and
 also drive partition clock pins, which brought the partitions' pins 12 to
 16 ps earlier (clock trunk report) and moved the register tree's arrivals.
 
-A second version (branch ``bank-lead``, commit 62beab4) keeps run 019's
-hang at 80 ps, so the tree's load stays as it was, trims to 7 ps after the
-registers' mean estimate, and trims again in the ECO stage on extracted
-wires to 25 ps ahead of the top registers' mean arrival. It was started and
-stopped at the tree stage for lack of time: it has not been run, and the
-layout and sign-off stay those of run 019.
+A second version keeps run 019's hang at 80 ps, so the tree's load stays
+as it was, and trims the banks in the ECO stage on extracted wires. It is
+run 021.
 
 Not checked: the trial layout had no sign-off run, no FF flat timing and no
 scan or four-state check.

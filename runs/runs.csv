@@ -23,3 +23,8 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 019-release,2026-12-24,idg_part,SIGNOFF PASS (release),22.5,0,9.7,0,0,4188,d2a48cd,rebuilt from an empty folder; equal byte for byte to run 016's layout
 019-release,2026-12-24,idg_top,SIGNOFF PASS (release),18.8,0,7.9,82 tracks on 80 edges (none short),0,14768,d2a48cd,rebuilt from an empty folder; equal byte for byte to run 017's layout; top bench checks the NoC reset release
 020-bank-clock-trial,2026-12-24,idg_top,top_finish (trial),11.5,0,not measured,not recorded,not measured,14979,uncommitted on fe5ed10,banks' lead 15 ps with a trim; flat skew over every pin 105.1 ps; hold buffers 10.05%; not adopted
+021-bank-trim-and-outline,2026-12-24,idg_top,top_finish (trial),10.9,0,7.3,not recorded,0,14806,880d07c,bank clock trim in the ECO stage on run 019's floorplan; flat skew over every pin 86.3 ps; hold buffers 9.2%; adopted
+021-bank-trim-and-outline,2026-12-24,idg_top,6_place and trial global route,-325.2,-48526,not measured,99 tracks (1 edge short),not measured,not recorded,uncommitted on b61058b,outline 1: spine 16.2 um and south strip 8.1 um (1.592:1); not adopted
+021-bank-trim-and-outline,2026-12-24,idg_top,6_place and trial global route,-252.2,-44624,not measured,15 tracks (none short),not measured,not recorded,uncommitted on b61058b,outline 2: spine 24.3 um and south strip 4.05 um (1.573:1); not adopted
+021-bank-trim-and-outline,2026-12-24,idg_top,top_global_route,-300.9,-29964,10.0,15 tracks at trial route (none short),not measured,not recorded,uncommitted on b61058b,outline 3a: die 536.11 x 336.96 um with bank groups spread (1.591:1); detailed route stopped at 22000 violations; not adopted
+021-bank-trim-and-outline,2026-12-24,idg_top,top_global_route,-144.2,-3796,10.3,none at trial route,not measured,not recorded,uncommitted on b61058b,outline 3b: die 533.52 x 339.39 um (1.572:1); not adopted
