@@ -410,6 +410,13 @@ The tile is 64 x 64 points in four polarizations, with origin ``(ut, vt)``
 (``v`` and ``uw`` relative to the origin) lies in bank ``uw`` at address
 ``{pol, v}``. Consecutive words of a row lie in consecutive banks.
 
+A bank's chip enable is asserted only for the two accesses of a slot in the
+update lane: the read of the word at edge 2 and its write at edge 6, at the
+same address (see Update lane). A sweep word is such a slot, and an update
+that lies outside the tile is not. A core reset can cut a slot between its
+read and its write. An idle bank is never enabled, because a read that
+nothing uses still costs the power of a full access.
+
 Tile-in packets
 ---------------
 

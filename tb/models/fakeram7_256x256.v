@@ -18,4 +18,40 @@ module fakeram7_256x256 (
         end
     end
 
+    // Chip-enable rule of the grid tile banks
+    // The bench may not reach inside the design, so the banks' own model checks
+    // their enable. Every read must be written back to the same address four
+    // edges later, and every write must have had that read. A core reset may
+    // cut the lane between the two, so a read that is never written back is
+    // allowed only where the bank then stays idle, as it does through a reset.
+    localparam integer TURN = 4;
+    localparam integer QUIET = 12;
+
+    integer edges = 0;
+    integer quiet_until = -1;
+    reg [TURN-1:0] read_history = {TURN{1'b0}};
+    reg [8*TURN-1:0] address_history = {8*TURN{1'b0}};
+
+    always @(posedge clk) begin : enable_rule
+        reg access;
+        reg write;
+        reg written_back;
+        access = ce_in === 1'b1;
+        write = access && we_in === 1'b1;
+        written_back = write && addr_in === address_history[8*TURN-1 -: 8];
+        edges = edges + 1;
+
+        // The first edges have no history, and a random start may write there
+        if (write && edges > TURN && !(read_history[TURN-1] && written_back))
+            $fatal(1, "%m wrote address %h without reading it %0d edges before", addr_in, TURN);
+
+        if (read_history[TURN-1] && !written_back)
+            quiet_until = edges + QUIET;
+        if (access && edges <= quiet_until)
+            $fatal(1, "%m enabled within %0d edges of a read that was not written back", QUIET);
+
+        read_history = {read_history[TURN-2:0], access && !write};
+        address_history = {address_history[8*TURN-9:0], addr_in};
+    end
+
 endmodule
