@@ -582,6 +582,34 @@ assertion and release, into the other domain.
   alone, and none follows a release of both resets together, power-on
   included.
 
+The tile-in port's framing registers (``u_tin_port``) cannot be seen at the
+ports, but an ORIGIN or LOAD that follows a reset depends on them. They take
+these values by the release of each reset pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - meaning
+     - NoC reset, alone or with the core reset
+     - core reset alone
+   * - ``in_packet``
+     - a tile-in packet is open
+     - 0
+     - kept
+   * - ``loading``
+     - the open packet is a LOAD whose words go to the core
+     - 0
+     - 0
+   * - ``counted``
+     - the rest of the open packet is dropped and counted at its ``last``
+     - 0
+     - 0
+   * - ``load_count``
+     - LOAD words taken so far, 12 bits
+     - 0
+     - kept
+
 Both clocks must run while either reset is asserted.
 
 Minimum length. Each reset pin must stay low for at least 16 ``clk_noc``
