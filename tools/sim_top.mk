@@ -13,12 +13,17 @@ SIM_TOP_OPTIONS_reset_length := --two-state=random:$(SIM_TOP_SEED) --two-state-m
 
 sim-top: $(addprefix sim-top-,$(SIM_TOP_TESTS))
 
-$(SIM_TOP_DIR)/files.f: designs/idg_top.json
+# The register check reaches inside the design, so it joins these runs as a
+# second top and stays out of the bench that sign-off builds.
+SIM_TOP_REGISTERS := tb/idg_top_registers.sv
+
+$(SIM_TOP_DIR)/files.f: designs/idg_top.json $(SIM_TOP_REGISTERS)
 	@mkdir -p $(SIM_TOP_DIR)
 	python3 -c 'import json; d = json.load(open("$<")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
+	echo $(SIM_TOP_REGISTERS) >> $@
 
 $(addprefix sim-top-,$(SIM_TOP_TESTS)): sim-top-%: $(SIM_TOP_DIR)/files.f
-	$(POPPY) sim -f $< --top idg_top_tb --seed $(SIM_TOP_SEED) $(SIM_TOP_OPTIONS_$*) \
+	$(POPPY) sim -f $< --top idg_top_tb --top idg_top_registers --seed $(SIM_TOP_SEED) $(SIM_TOP_OPTIONS_$*) \
 		+test=$* +period_ns=$(SIM_TOP_PERIOD) > $(SIM_TOP_DIR)/$*.log 2>&1; \
 		tail -n 3 $(SIM_TOP_DIR)/$*.log; \
 		test "$$(grep -v '^\s*$$' $(SIM_TOP_DIR)/$*.log | tail -n 1)" = "BENCH PASS"
