@@ -6,7 +6,10 @@ EQ_BUDGET ?= 3000
 SYNTH_DIR ?= build
 NETLIST ?= $(SYNTH_DIR)/idg_part/synth.v
 
-.PHONY: eqcheck-part
+.PHONY: equivalence-part eqcheck-part
+
+# former name, kept until CI calls the new one
+eqcheck-part: equivalence-part
 
 # eqcheck refuses paths through the build link and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below.
@@ -22,7 +25,7 @@ EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),
 # A placed DEF is written out as Verilog first. A netlist with scan flops has its
 # chains stitched: the proof then holds scan_en low and leaves the chain outputs
 # out of both designs.
-eqcheck-part: $(NETLIST) $(SYNTH_DIR)/idg_part/synth.v
+equivalence-part: $(NETLIST) $(SYNTH_DIR)/idg_part/synth.v
 	@set -e; rm -rf $(EQ_DIR); mkdir -p $(EQ_DIR)/in; \
 	netlist=$(NETLIST); \
 	if [ "$${netlist##*.}" = def ]; then \
