@@ -1,11 +1,11 @@
-# Continuous integration: sources, bench and mutants, placement, equivalence,
-# early sign-off and the floorplan check, at both levels
+# Continuous integration: sources, bench, coverage and mutants, placement,
+# equivalence, early sign-off and the floorplan check, at both levels
 SIGNOFF ?= signoff
 OPENROAD ?= openroad
 
-.PHONY: ci ci-cases ci-bench ci-place ci-eqcheck ci-early ci-floorplan
+.PHONY: ci ci-cases ci-bench ci-registers ci-place ci-eqcheck ci-early ci-floorplan
 
-ci: ci-cases ci-bench ci-place ci-eqcheck ci-early ci-floorplan
+ci: ci-cases ci-bench ci-registers ci-place ci-eqcheck ci-early ci-floorplan
 
 # The committed vectors must be what the models write today
 ci-cases:
@@ -13,8 +13,11 @@ ci-cases:
 	git diff --exit-code --stat -- tests/cases
 
 ci-bench:
-	$(SIGNOFF) run signoff/idg_part.toml --only lock,design,bench,mutants --out build/ci/part_bench
-	$(SIGNOFF) run signoff/idg_top.toml --only lock,design,bench,mutants --out build/ci/top_bench
+	$(SIGNOFF) run signoff/idg_part.toml --only lock,design,bench,mutants,coverage --out build/ci/part_bench
+	$(SIGNOFF) run signoff/idg_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_bench
+
+# Register values after each reset, which sign-off's bench cannot see
+ci-registers: sim-top-core_reset sim-top-noc_reset sim-top-reset_length
 
 ci-place: place-part abstract-part place-top
 
