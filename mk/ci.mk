@@ -3,9 +3,9 @@
 SIGNOFF ?= signoff
 OPENROAD ?= openroad
 
-.PHONY: ci ci-cases ci-bench ci-registers ci-place ci-eqcheck ci-early ci-floorplan
+.PHONY: ci ci-cases ci-bench ci-registers ci-place ci-equivalence ci-early ci-floorplan
 
-ci: ci-cases ci-bench ci-registers ci-place ci-eqcheck ci-early ci-floorplan
+ci: ci-cases ci-bench ci-registers ci-place ci-equivalence ci-early ci-floorplan
 
 # The committed vectors must be what the models write today
 ci-cases:
@@ -21,8 +21,8 @@ ci-registers: sim-top-core_reset sim-top-noc_reset sim-top-reset_length
 
 ci-place: place-part abstract-part place-top
 
-ci-eqcheck: ci-place
-	$(MAKE) eqcheck-part NETLIST=build/idg_part/6_place.def
+ci-equivalence: ci-place
+	$(MAKE) equivalence-part NETLIST=build/idg_part/6_place.def
 
 # The top's early run reads the placed partition's abstract and timing views
 ci-early: ci-place

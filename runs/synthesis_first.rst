@@ -163,7 +163,7 @@ synthesis missed the clock by 160 ps on paths out of the partitions
 partition at 962 to 1,076 ps). The view's output arcs hold the partition's own
 clock insertion, which the top's tree will offset by clocking the partition
 pin early, but which synthesis with ideal clocks counts in full. The top is
-now synthesized against a black box of ports alone, which gatesyn times from
+now synthesized against a black box of ports alone, which synthesis times from
 40% of the period at its outputs and as due at 60% at its inputs, the
 boundary budgets.
 
@@ -196,9 +196,9 @@ Equivalence
 
 The first proof of the partition came back inconclusive after 20 minutes: the
 reference had been written from RTL that changed after the netlist was built,
-and eqcheck found no relation between the registers. ``eqcheck-part`` now
-writes the reference from the same source list each time and rebuilds the
-netlist first if the sources changed.
+and the equivalence checker found no relation between the registers.
+``equivalence-part`` now writes the reference from the same source list
+each time and rebuilds the netlist first if the sources changed.
 
 .. list-table::
    :header-rows: 1
