@@ -255,29 +255,116 @@ copy of run 017's top netlist with one flop of chain 80 clocked from a
 Mutants that survive
 --------------------
 
-The sign-off command's mutant check passes at both levels. Three mutants
-survive it, and each was traced by hand to show that no port can see it, so
-no test can catch them:
+The sign-off command's mutant check passes at both levels. The figures below
+are from the ``ci-bench`` commands of ``mk/ci.mk``, run with ``-j 4`` on
+2026-12-24 on the sources of commit 9f3c462, with the coverage check in the
+same run. The partition's command took 94 s and the top's 485 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants over all modules
+     - mutants in control logic
+     - lines, branches
+     - survivors
+   * - partition
+     - 29 of 30 caught, 1 proved equivalent
+     - 20 of 20 caught, 1 proved equivalent, 1 set aside
+     - 99.8%, 98.5%
+     - the reorder buffer's read order
+   * - top
+     - 29 of 30 caught, 1 proved equivalent
+     - 20 of 20 caught, 2 proved equivalent
+     - 98.4%, 95.7%
+     - ``u_tin_port.loading`` reset to 1
+
+Before the two new checks, three mutants survived, each argued to be unseen
+at every port.
 
 .. list-table::
    :header-rows: 1
 
    * - level and mutant
      - change
-     - why no port sees it
+     - now
    * - partition, reorder buffer
      - the read order flips at position 30 instead of 31
-     - the two orders differ only while the position is 31, and at 31 both
-       address slot 31, so every write and read is the same in every cycle
+     - survives, and is equal to the design in every cycle
    * - top, tile-in port
      - ``loading`` resets to 1
-     - ``loading`` is read only while a packet is open, and every header that
-       opens one writes it first
+     - survives sign-off, and fails the register check in the simulator's
+       runs of the top bench
    * - top, bank 1
      - the chip enable is stuck at 1
-     - the extra cycles are reads with the write enable low, whose output is
-       captured only in cycles after a real read of that bank at the same
-       address, so the contents and every captured word are unchanged
+     - caught by sign-off's bench (run ``test=flush_rate``)
+
+Reorder buffer. The mutant changes when ``reversed`` toggles, never the
+address that it selects. The position counts up by one in every cycle with
+``run`` high, so the mutant toggles one such cycle early, as the position
+steps from 30 to 31, where the design toggles as it leaves 31. The two
+registers therefore differ only while the position is 31, whether ``run`` is
+high or not, and at 31 both orders address slot 31, since 11111 reversed is
+itself. Every slot write and every read is the same in every cycle. We
+checked this on two scratch copies of the RTL, one with the mutant and one
+without, which print ``run``, the position, ``reversed`` and the address at
+every edge of the partition bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of the partition bench
+     - edges
+     - ``reversed`` differs
+     - address differs
+   * - ``test=workload``
+     - 50,101
+     - 1,565, all at position 31
+     - never
+   * - ``test=reset``
+     - 85,721
+     - 2,675, all at position 31
+     - never
+   * - ``test=stall +seed=3``
+     - 27,726
+     - 798, all at position 31
+     - never
+   * - ``test=reset +seed=5``, random start
+     - 85,721
+     - 2,675, all at position 31
+     - never
+
+Tile-in port. ``loading`` is read only while a packet is open, and every
+header that opens one writes it first, so its reset value never reaches a
+port. A bench that sign-off accepts may not reach inside the design, so no
+such bench can catch the mutant. *Gianyar-IDG interface* now gives the reset
+values of the tile-in framing registers (*Gianyar-IDG interface*, section
+Resets), and ``tb/idg_top_registers.sv`` checks them at every release of a
+reset pin. It runs as a second top beside the top bench in the simulator's
+runs (``make sim-top-TEST``), and CI runs the three reset tests
+(``ci-registers``). In a scratch copy of the RTL with ``loading`` reset to 1
+the check stopped the runs ``workload``, ``core_reset``, ``noc_reset`` and
+``reset_length`` at the first release of both resets (40 ns, and 17.8 ns in
+``reset_length``). On the real RTL all eight runs pass, and ``reset_length``
+checks the registers after 13 NoC resets alone, 13 core resets alone and 14
+together.
+
+Bank 1. The banks' simulation model (``tb/models/fakeram7_256x256.v``) now
+holds the chip-enable rule of *Gianyar-IDG interface* (section Tile and
+banks). Every read must be written back to the same address four edges
+later, and every write must follow such a read. A read left without its
+write is allowed only where the bank then stays idle for 12 edges, as it does
+when a core reset empties the lane. The model belongs to the bench, so
+sign-off's bench and gate simulation and our four-state check all carry the
+rule. With the enable stuck at 1 in a scratch copy of the RTL, the runs
+``workload``, ``flush_rate``, ``core_reset`` and ``reset_length`` stopped at
+the fifth edge (4.217 ns), where the read of the first edge had no write and
+the bank was still enabled. On
+the real RTL all eight top runs pass in the simulator and in sign-off's bench,
+and the top's four-state check passes on the RTL and on synthesized netlists
+of an earlier build, as do the runs ``workload``, ``core_reset`` and
+``reset_length`` on those netlists from a random start. Sign-off's gate
+simulation was not run.
 
 Two earlier survivors got new tests: the partition's ``reset`` run now checks
 the outputs from the second edge of a reset and resets around the final
