@@ -6,10 +6,7 @@ EQ_BUDGET ?= 3000
 SYNTH_DIR ?= build
 NETLIST ?= $(SYNTH_DIR)/idg_part/synth.v
 
-.PHONY: equivalence-part eqcheck-part
-
-# former name, kept until CI calls the new one
-eqcheck-part: equivalence-part
+.PHONY: equivalence-part
 
 # eqcheck refuses paths through the build link and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below.
