@@ -1,0 +1,49 @@
+# One level's hand-off views, one mode and corner, read into a fresh timer session
+# LOAD_LEVEL=idg_top LOAD_MODE=func LOAD_CORNER=slow LOAD_FOLDER=build/handoff/idg_top
+# LOAD_PART_FOLDER=build/handoff/idg_part sta -no_splash -exit scripts/handoff_load.tcl
+
+set level $::env(LOAD_LEVEL)
+set mode $::env(LOAD_MODE)
+set corner $::env(LOAD_CORNER)
+set folder $::env(LOAD_FOLDER)
+
+proc require_file {path} {
+  if {![file readable $path]} {
+    error "missing file: $path"
+  }
+  return $path
+}
+
+# Kit views
+# The driver names the standard-cell and SRAM Liberty files, the only files
+# read from outside the hand-off folders.
+foreach lib $::env(LOAD_KIT_LIBS) {
+  read_liberty [require_file $lib]
+}
+
+# Partition views for the top
+if {$level eq "idg_top"} {
+  read_liberty [require_file $::env(LOAD_PART_FOLDER)/idg_part_$corner.lib]
+}
+
+# Routed level
+read_verilog [require_file $folder/$level.v]
+link_design $level
+read_spef [require_file $folder/${level}_$corner.spef]
+read_sdc [require_file $folder/$level.$mode.sdc]
+report_parasitic_annotation -report_unannotated
+
+# Slack
+if {$corner eq "fast"} {
+  set side min
+} else {
+  set side max
+}
+report_worst_slack -$side -digits 2
+report_tns -$side -digits 2
+report_checks -path_delay $side -format end -group_path_count 5 -digits 2
+
+# The level's own timing view at this corner
+read_liberty [require_file $folder/${level}_$corner.lib]
+
+puts "handoff load: $level $mode $corner done"
