@@ -17,7 +17,7 @@ HANDOFF_LAYOUT_idg_part = build/idg_part/9_finish
 HANDOFF_LAYOUT_idg_top = build/idg_top/top_finish
 HANDOFF_PART_FILES = idg_part.lef $(foreach corner,$(HANDOFF_CORNERS),idg_part_$(corner).lib)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-pins
 
 # The folders are packed in a make of its own that reads only this file, so
 # a view that is missing or older than its layout stops the pack with a
@@ -48,6 +48,10 @@ handoff:
 # Load test of both folders, each level, mode and corner in a fresh session
 handoff-check: handoff
 	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_DIR) --work build/handoff_check --jobs $(HANDOFF_JOBS)
+
+# Pins and supply of the top's abstract and timing view against the plan
+handoff-pins: handoff
+	$(PYTHON) scripts/handoff_pins.py --folder $(HANDOFF_DIR)/idg_top --part-folder $(HANDOFF_DIR)/idg_part
 
 ifdef HANDOFF_PACK
 .DELETE_ON_ERROR:
