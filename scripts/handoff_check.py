@@ -175,10 +175,17 @@ def run_session(level, mode, corner, args):
         match = re.match(r"^Found (\d+) unannotated drivers\.$", line)
         if match:
             figures["unannotated"] = int(match.group(1))
+        match = re.match(r"^unannotated drivers with a load: (\d+)", line)
+        if match:
+            figures["loaded"] = int(match.group(1))
+            if figures["loaded"]:
+                problems.append(line)
     if "handoff load: %s %s %s done" % (level, mode, corner) not in text:
         problems.append("the session did not reach its end")
     if "slack" not in figures:
         problems.append("no worst slack in the log")
+    if "unannotated" not in figures or "loaded" not in figures:
+        problems.append("no parasitic annotation in the log")
 
     # Files opened
     allowed = {os.path.realpath(path) for path in kit + [args.script]}

@@ -31,7 +31,35 @@ read_verilog [require_file $folder/$level.v]
 link_design $level
 read_spef [require_file $folder/${level}_$corner.spef]
 read_sdc [require_file $folder/$level.$mode.sdc]
-report_parasitic_annotation -report_unannotated
+
+# Parasitics
+# A driver that the SPEF leaves out passes only where its net has no load.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+puts -nonewline $annotation
+set loaded {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    error "unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads] > 0} {
+    lappend loaded $name
+  }
+}
+puts "unannotated drivers with a load: [llength $loaded] [lrange $loaded 0 9]"
 
 # Slack
 if {$corner eq "fast"} {
