@@ -578,6 +578,234 @@ no routing; it was seen to stop once, in a scratch folder, on a copy of run
 M6 and M7, ending 8.3 um (x) and 9.4 um (y) from the die centre, and every
 partition pin six buffers from the port, with arrivals of 287.2 to 304.2 ps.
 
+Hand-off views
+--------------
+
+Chip integration takes both levels as routed blocks. ``make handoff`` packs
+each level's views into a folder of its own, ``build/handoff/idg_part`` and
+``build/handoff/idg_top``, and ``make handoff-check`` reads each folder back
+into fresh sessions of the open timer (OpenSTA), with nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - written by
+   * - ``LEVEL.gds``
+     - the layout, the top's with the partition's GDS in it, and the SRAM
+       macros as empty cells
+     - the GDS merge
+   * - ``LEVEL.lef``
+     - the abstract, every layer that the level uses closed over its area
+     - the layout's views stage
+   * - ``LEVEL_slow.lib``, ``_typical``, ``_fast``
+     - the timing view at each corner
+     - the layout's views stage
+   * - ``LEVEL.v``
+     - the routed netlist, with taps and without fillers
+     - the layout's views stage
+   * - ``LEVEL_slow.spef``, ``_typical``, ``_fast``
+     - the parasitics at each corner
+     - the layout's views stage
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, stand-alone
+     - ``scripts/handoff_sdc.tcl``
+   * - ``LEVEL_cells.txt``
+     - the cell-list report of the routed netlist
+     - ``scripts/cell_report.py``
+   * - ``MANIFEST.txt``
+     - every file with its size and SHA-256, the commit it was packed at
+       (with a note when the work tree had changes), and the files read with
+       the views from the partition's folder and from the kit
+     - ``scripts/handoff_manifest.py``
+
+The pack copies what ``make views-part``, ``make views-top`` and
+``make gds-top`` wrote. It runs in a make of its own that reads only
+``mk/handoff.mk``, so a view that is missing, or older than the layout
+database it came from, stops it with a message naming the target to run,
+and the layout never starts again from this target.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints under ``constraints/`` source the sign-off command's helper,
+which places the port budgets on the mean clock arrival, so they cannot be
+read without the sign-off install. ``scripts/handoff_sdc.tcl`` loads the
+routed netlist with each corner's Liberty and SPEF in OpenROAD, marks the tree
+as built, reads the level's constraints and writes them back with
+``write_sdc``. Each port delay then keeps the specification's budget as a
+number, with ``-reference_pin`` naming the register clock pin nearest the
+mean arrival over all three corners, so the budget still counts from the
+clock's arrival at the registers at whichever corner is timed. The script
+refuses a result that reads a file or names a path, and was seen to do so on
+a scratch copy that appended ``source /opt/signoff/sdc.tcl`` to its output.
+
+Load test
+~~~~~~~~~
+
+Each level, mode and corner gets a session of its own, SS for setup and FF
+for hold, with that corner's Liberty and SPEF. The session runs under
+strace, so every file that it opens is known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - read from
+   * - standard cells
+     - the kit's NLDM Liberty of RVT, LVT and SLVT at SS or FF, the files
+       that the layout reads (``asap7sc7p5t_AO``, ``_OA`` and ``_SIMPLE``
+       of 211120, ``_INVBUF`` of 220122, ``_SEQ`` of 220123)
+   * - SRAM macros
+     - the kit's ``fakeram_256x128.lib`` for the partition and
+       ``fakeram7_256x256.lib`` for the top, typical views at both corners
+   * - the partition, for the top
+     - ``idg_part_slow.lib`` or ``idg_part_fast.lib`` in the partition's
+       hand-off folder
+   * - the level
+     - ``LEVEL.v``, ``LEVEL_CORNER.spef``, ``LEVEL.MODE.sdc`` and, once timed,
+       ``LEVEL_CORNER.lib``
+
+The top's folder holds no copy of the partition's views. The chip takes both
+folders together, and the top's manifest lists the partition files that its
+views were built with, so the check holds them to those sums before it reads
+them. The kit files named above are the only ones allowed from outside the
+folders, and the manifest gives their sums as well.
+
+A run fails on a file that is missing, not in the manifest or changed since,
+a timer error or non-zero exit, a session that does not reach its last line,
+a driver with a load that the SPEF leaves out, and any file opened outside
+the folders and those kit files. It also fails on any warning but two that
+the kit's own views give, Liberty warning 1212 (a timing group from an output
+port) and warning 198 for the taps, which have no Liberty view and are
+linked as black boxes. The worst slack and the
+total negative slack of each session are reported, not judged, since timing
+is the sign-off's. Work files go to ``build/handoff_check``.
+
+The check was seen to fail on four bad copies of the partition's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failure
+   * - the functional SDC with ``source /opt/signoff/sdc.tcl`` put back in
+     - read from outside the hand-off, ``/opt/signoff/sdc.tcl``
+   * - the same SDC with ``set_load`` on a port that does not exist
+     - warning 366, port not found
+   * - ``idg_part_fast.spef`` deleted
+     - file missing, or not in the manifest once that is written afresh,
+       and the session alone stops on the missing file
+   * - the slow SPEF without the net of ``u_update_fifo.sending[0]``
+     - an unannotated driver with a load
+
+Pins of the top
+~~~~~~~~~~~~~~~
+
+``make handoff-pins`` holds the top's LEF, its Liberty at each corner and
+its netlist to the same pins and directions, and the LEF to the *Gianyar-IDG
+specification*, sections Floorplan (Top pins, Top placement) and Power
+(Grid). It checks the side, layer and pitch of every signal pin, that each
+``sgN_`` group lies straight above its partition's ``sg_`` pins, that
+``clk_core`` and ``rst_core_n`` stand within 10 um of the southwest corner,
+the order of ``tin_``, ``clk_noc``, ``rst_noc_n``, ``tout_`` and ``scan_``
+along the south edge, and that VDD and VSS have shapes on M9 alone. It was
+seen to fail on a copy of the LEF with ``clk_core`` moved 50 um east and VSS
+on M8.
+
+Last results
+~~~~~~~~~~~~
+
+These come from the full build of commit 0ffb3eb, copied into a work tree's
+build folder and packed with ``make handoff``. Both cell reports pass, the
+partition's with 25,903 standard cells (7.2% SLVT) and the top's with 99,788
+(23.8% SLVT), and ``make handoff-check`` passes with the figures below. The last column reads
+the same views with the SDC that the layout's views stage wrote instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - setup at SS, layout's SDC (ps)
+   * - ``idg_part``
+     - func
+     - 19.81
+     - 9.94
+     - 20.84
+   * - ``idg_part``
+     - shift
+     - 5,562.46
+     - 15.64
+     - 9,143.43
+   * - ``idg_top``
+     - func
+     - 10.77
+     - 7.23
+     - 10.77
+   * - ``idg_top``
+     - shift
+     - 340.37
+     - 8.09
+     - 340.37
+
+Hold reads the same with either SDC. The partition's functional setup moves
+by 1.0 ps, because the layout picks its reference pin at SS alone. In the
+shift mode the layout's SDC names the functional mode's reference pin, a
+register behind the clock gate of ``u_fft.u_stage1``, and the timer finds no
+rising clock edge there in that mode, so no path from a partition port is
+timed (``report_checks -from sg_valid -unconstrained`` finds none). The
+stand-alone SDC picks its pin in each mode and times them, the worst being
+``sg_valid`` to ``u_parser.slot[0][64]`` at 5,562.46 ps. With either SDC the
+timer's ``check_setup`` finds 8,656 unconstrained endpoints in the
+partition's shift mode (4,910 ``SI`` and 3,171 ``D`` pins, 256 macro
+write-data pins and 319 output ports) and none in the functional mode.
+Registers that see no rising clock edge behind their clock gate would leave
+just such endpoints, but we have looked at the one register only and have
+not found why. The sign-off's own shift-mode figures were not compared.
+
+The parasitics leave 25 drivers of the partition and 161 of the top
+unannotated, and none of them has a load. In the partition all 25 are full
+adders' ``CON`` outputs on nets with nothing else on them. In the top 17 are
+such outputs, 80 are ``CON`` outputs left open and 64 are the partitions'
+``upd_seq`` outputs, which the top does not use.
+
+The pin check fails on the top. Every pin is on its planned edge and on M5,
+the supply pins are M9 straps, the three views agree, each ``sgN_`` group is
+straight above its partition's pins and both corner pins stand within 5.2 um
+of the southwest corner. The misses are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - planned
+     - built
+   * - ``tin_`` west of the centre (x = 260.5 um)
+     - all 259
+     - x = 198.5 to 270.7 um
+   * - ``tout_`` east of the centre
+     - all 259
+     - x = 241.9 to 282.3 um
+   * - ``clk_noc``, ``rst_noc_n`` between ``tin_`` and ``tout_``
+     - at the centre
+     - x = 233.5 and 240.5 um, among the ``tin_`` pins
+   * - ``scan_`` at the two ends
+     - all 258
+     - 98 west, 118 east, 42 among the tile pins
+   * - south pitch
+     - 0.480 um
+     - mostly 0.096 um, 0.048 um at the least
+   * - north pitch
+     - 0.288 um
+     - 0.384 um
+
+The partition's abstract was read as far as the top needs it. Its south pins
+stand on M3 (209) and M5 (185), where its pin table plans M5 alone.
+
 Known weaknesses
 ----------------
 
