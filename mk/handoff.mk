@@ -71,7 +71,7 @@ $(foreach level,idg_part idg_top,$(foreach file,$(HANDOFF_FROM_$(level)),$(eval 
 # Stand-alone constraints, one a mode
 # The top's SDC is timed with the partition's views from the partition's folder.
 handoff_inputs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) \
-	$(HANDOFF_DIR)/$(1)/$(1).v scripts/handoff_sdc.tcl
+	$(HANDOFF_DIR)/$(1)/$(1).v scripts/handoff_sdc.tcl /opt/signoff/sdc.tcl
 HANDOFF_SDC_INPUTS_idg_part = $(call handoff_inputs,idg_part)
 HANDOFF_SDC_INPUTS_idg_top = $(call handoff_inputs,idg_top) $(addprefix $(HANDOFF_DIR)/idg_part/,$(HANDOFF_PART_FILES))
 
