@@ -957,15 +957,51 @@ figure that sign-off reads, and neither is covered by a check.
   and broke the slew limit until the routed slew ECO split it. A bound in
   the tree script itself was tried and lost 98 ps of setup elsewhere (run
   015), so the ECO is what holds this limit.
-* The banks are clocked ahead of the registers on purpose, which spares
-  hold cells on their inputs, but in run 015 the earliest bank clock pin
-  came 172 ps ahead of the clock's mean arrival (159 ps in run 014, 145 ps
-  in run 017), where the tree script aims at 80 ps. Setup and hold into and out of the banks pass at sign-off
-  on their typical-only views. Until the skew row over every pin was added,
-  no check of ours bounded the lead; on run 019's layout that row reads
-  190.9 ps against 100 ps and fails (``signoff/pending``).
+* The banks are hung on the tree 80 ps ahead of the registers and came
+  145 to 172 ps ahead once routed (runs 014 to 017), which put the skew
+  over every pin at 190.9 ps in run 019. From run 021 the ECO stage trims
+  each bank on the stage's own extraction to 25 ps ahead of the top
+  registers' mean, but the trim's target is the mean of the top's own
+  registers, not the flat window with the partitions' insides, and the
+  step of its smallest delay buffer leaves the banks spread over about
+  22 ps. Only the flat skew row over every pin checks the result.
+* The trim's delay buffers sit at each bank's pin buffer, beside the macro,
+  and are legalized with every other cell locked; a bank whose pin buffer
+  stands in a full row would push them away along a longer wire. The
+  stage's log prints each bank's arrival after the trim, and no check of
+  ours bounds that distance.
+
 * Hold at FF has little in hand: in run 015 sign-off reads +5.7 ps and the
   flat run +5.8 ps, on scan links in both modes; in run 017 both read
   +7.9 ps, on the scan link from ``u_link0.head_address[16]`` to
   ``u_tile.pending_ut4[6]``. In run 014 the flat run read
   +0.4 ps in the shift mode where sign-off read +3.5 ps.
+
+The next were found by the hand-off load test and pin check
+(``make handoff-check``, ``make handoff-pins``) and are not mended.
+
+* The hand-off SDC gives each port budget against ``-reference_pin``, a
+  register clock pin inside the routed netlist, so it can be used only
+  with that netlist, not with the Liberty view alone.
+* With the partition's shift-mode constraints, the open timer finds 8,656
+  unconstrained endpoints (4,910 scan inputs, 3,171 data pins, 256 macro
+  write-data pins and 319 outputs), with the layout's own SDC and with the
+  hand-off SDC, and none in the functional mode. The cause was not found;
+  the sign-off's ``constrained`` check passes the partition in both modes,
+  and the two were not compared.
+* The layout's own shift SDC of the partition reuses the functional mode's
+  reference pin, a register behind the ``u_fft.u_stage1`` clock gate that
+  gets no rising edge in the shift mode, so the open timer leaves every
+  partition port untimed with it (setup reads 9,143 ps). The hand-off SDC
+  names another pin and times the ports.
+* The top's south edge is not laid out as the specification's floorplan
+  plans: the ``tin_`` pins (x 198.5 to 270.7 um) and ``tout_`` pins (241.9 to
+  282.3 um) overlap across the centre, ``clk_noc`` and ``rst_noc_n`` stand
+  among the ``tin_`` pins, 42 scan pins sit between the tile groups, and the
+  pitch is mostly 0.096 um against the planned 0.480 um (north 0.384 um
+  against 0.288 um). The floorplan holds these pins to the south edge only
+  and leaves their order to the pin placer. ``make handoff-pins`` fails on
+  it (``signoff/pending``). Every pin is on its planned side and layer, and
+  ``clk_core`` is 4.14 um from the southwest corner.
+* The partition's south pins are on M3 (209) and M5 (185), where the
+  specification plans M5 alone.
