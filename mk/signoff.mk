@@ -4,13 +4,14 @@
 # and two whole runs do not fit the machine's memory together.
 .PHONY: signoff release
 
+# Our checks and flat timing both run even when one of them fails, so that a
+# known miss of the checks leaves flat timing's figures all the same.
 signoff:
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
 	$(MAKE) views-top
 	$(MAKE) clock-top
-	$(MAKE) checks
-	$(MAKE) flat-timing
+	@failed=0; $(MAKE) -k checks || failed=1; $(MAKE) flat-timing || failed=1; exit $$failed
 
 # The same with the sign-off command's release bars, under which no item may
 # stand open. Start it on an empty build folder.
