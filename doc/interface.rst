@@ -410,6 +410,13 @@ The tile is 64 x 64 points in four polarizations, with origin ``(ut, vt)``
 (``v`` and ``uw`` relative to the origin) lies in bank ``uw`` at address
 ``{pol, v}``. Consecutive words of a row lie in consecutive banks.
 
+A bank's chip enable is asserted only for the two accesses of a slot in the
+update lane: the read of the word at edge 2 and its write at edge 6, at the
+same address (see Update lane). A sweep word is such a slot, and an update
+that lies outside the tile is not. A core reset can cut a slot between its
+read and its write. An idle bank is never enabled, because a read that
+nothing uses still costs the power of a full access.
+
 Tile-in packets
 ---------------
 
@@ -574,6 +581,34 @@ assertion and release, into the other domain.
 * Both together clear everything. Exactly one STATUS follows each core reset
   alone, and none follows a release of both resets together, power-on
   included.
+
+The tile-in port's framing registers (``u_tin_port``) cannot be seen at the
+ports, but an ORIGIN or LOAD that follows a reset depends on them. They take
+these values by the release of each reset pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - meaning
+     - NoC reset, alone or with the core reset
+     - core reset alone
+   * - ``in_packet``
+     - a tile-in packet is open
+     - 0
+     - kept
+   * - ``loading``
+     - the open packet is a LOAD whose words go to the core
+     - 0
+     - 0
+   * - ``counted``
+     - the rest of the open packet is dropped and counted at its ``last``
+     - 0
+     - 0
+   * - ``load_count``
+     - LOAD words taken so far, 12 bits
+     - 0
+     - kept
 
 Both clocks must run while either reset is asserted.
 

@@ -255,29 +255,116 @@ copy of run 017's top netlist with one flop of chain 80 clocked from a
 Mutants that survive
 --------------------
 
-The sign-off command's mutant check passes at both levels. Three mutants
-survive it, and each was traced by hand to show that no port can see it, so
-no test can catch them:
+The sign-off command's mutant check passes at both levels. The figures below
+are from the ``ci-bench`` commands of ``mk/ci.mk``, run with ``-j 4`` on
+2026-12-24 on the sources of commit 9f3c462, with the coverage check in the
+same run. The partition's command took 94 s and the top's 485 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants over all modules
+     - mutants in control logic
+     - lines, branches
+     - survivors
+   * - partition
+     - 29 of 30 caught, 1 proved equivalent
+     - 20 of 20 caught, 1 proved equivalent, 1 set aside
+     - 99.8%, 98.5%
+     - the reorder buffer's read order
+   * - top
+     - 29 of 30 caught, 1 proved equivalent
+     - 20 of 20 caught, 2 proved equivalent
+     - 98.4%, 95.7%
+     - ``u_tin_port.loading`` reset to 1
+
+Before the two new checks, three mutants survived, each argued to be unseen
+at every port.
 
 .. list-table::
    :header-rows: 1
 
    * - level and mutant
      - change
-     - why no port sees it
+     - now
    * - partition, reorder buffer
      - the read order flips at position 30 instead of 31
-     - the two orders differ only while the position is 31, and at 31 both
-       address slot 31, so every write and read is the same in every cycle
+     - survives, and is equal to the design in every cycle
    * - top, tile-in port
      - ``loading`` resets to 1
-     - ``loading`` is read only while a packet is open, and every header that
-       opens one writes it first
+     - survives sign-off, and fails the register check in the simulator's
+       runs of the top bench
    * - top, bank 1
      - the chip enable is stuck at 1
-     - the extra cycles are reads with the write enable low, whose output is
-       captured only in cycles after a real read of that bank at the same
-       address, so the contents and every captured word are unchanged
+     - caught by sign-off's bench (run ``test=flush_rate``)
+
+Reorder buffer. The mutant changes when ``reversed`` toggles, never the
+address that it selects. The position counts up by one in every cycle with
+``run`` high, so the mutant toggles one such cycle early, as the position
+steps from 30 to 31, where the design toggles as it leaves 31. The two
+registers therefore differ only while the position is 31, whether ``run`` is
+high or not, and at 31 both orders address slot 31, since 11111 reversed is
+itself. Every slot write and every read is the same in every cycle. We
+checked this on two scratch copies of the RTL, one with the mutant and one
+without, which print ``run``, the position, ``reversed`` and the address at
+every edge of the partition bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of the partition bench
+     - edges
+     - ``reversed`` differs
+     - address differs
+   * - ``test=workload``
+     - 50,101
+     - 1,565, all at position 31
+     - never
+   * - ``test=reset``
+     - 85,721
+     - 2,675, all at position 31
+     - never
+   * - ``test=stall +seed=3``
+     - 27,726
+     - 798, all at position 31
+     - never
+   * - ``test=reset +seed=5``, random start
+     - 85,721
+     - 2,675, all at position 31
+     - never
+
+Tile-in port. ``loading`` is read only while a packet is open, and every
+header that opens one writes it first, so its reset value never reaches a
+port. A bench that sign-off accepts may not reach inside the design, so no
+such bench can catch the mutant. *Gianyar-IDG interface* now gives the reset
+values of the tile-in framing registers (*Gianyar-IDG interface*, section
+Resets), and ``tb/idg_top_registers.sv`` checks them at every release of a
+reset pin. It runs as a second top beside the top bench in the simulator's
+runs (``make sim-top-TEST``), and CI runs the three reset tests
+(``ci-registers``). In a scratch copy of the RTL with ``loading`` reset to 1
+the check stopped the runs ``workload``, ``core_reset``, ``noc_reset`` and
+``reset_length`` at the first release of both resets (40 ns, and 17.8 ns in
+``reset_length``). On the real RTL all eight runs pass, and ``reset_length``
+checks the registers after 13 NoC resets alone, 13 core resets alone and 14
+together.
+
+Bank 1. The banks' simulation model (``tb/models/fakeram7_256x256.v``) now
+holds the chip-enable rule of *Gianyar-IDG interface* (section Tile and
+banks). Every read must be written back to the same address four edges
+later, and every write must follow such a read. A read left without its
+write is allowed only where the bank then stays idle for 12 edges, as it does
+when a core reset empties the lane. The model belongs to the bench, so
+sign-off's bench and gate simulation and our four-state check all carry the
+rule. With the enable stuck at 1 in a scratch copy of the RTL, the runs
+``workload``, ``flush_rate``, ``core_reset`` and ``reset_length`` stopped at
+the fifth edge (4.217 ns), where the read of the first edge had no write and
+the bank was still enabled. On
+the real RTL all eight top runs pass in the simulator and in sign-off's bench,
+and the top's four-state check passes on the RTL and on synthesized netlists
+of an earlier build, as do the runs ``workload``, ``core_reset`` and
+``reset_length`` on those netlists from a random start. Sign-off's gate
+simulation was not run.
 
 Two earlier survivors got new tests: the partition's ``reset`` run now checks
 the outputs from the second edge of a reset and resets around the final
@@ -578,6 +665,234 @@ no routing; it was seen to stop once, in a scratch folder, on a copy of run
 M6 and M7, ending 8.3 um (x) and 9.4 um (y) from the die centre, and every
 partition pin six buffers from the port, with arrivals of 287.2 to 304.2 ps.
 
+Hand-off views
+--------------
+
+Chip integration takes both levels as routed blocks. ``make handoff`` packs
+each level's views into a folder of its own, ``build/handoff/idg_part`` and
+``build/handoff/idg_top``, and ``make handoff-check`` reads each folder back
+into fresh sessions of the open timer (OpenSTA), with nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - written by
+   * - ``LEVEL.gds``
+     - the layout, the top's with the partition's GDS in it, and the SRAM
+       macros as empty cells
+     - the GDS merge
+   * - ``LEVEL.lef``
+     - the abstract, every layer that the level uses closed over its area
+     - the layout's views stage
+   * - ``LEVEL_slow.lib``, ``_typical``, ``_fast``
+     - the timing view at each corner
+     - the layout's views stage
+   * - ``LEVEL.v``
+     - the routed netlist, with taps and without fillers
+     - the layout's views stage
+   * - ``LEVEL_slow.spef``, ``_typical``, ``_fast``
+     - the parasitics at each corner
+     - the layout's views stage
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, stand-alone
+     - ``scripts/handoff_sdc.tcl``
+   * - ``LEVEL_cells.txt``
+     - the cell-list report of the routed netlist
+     - ``scripts/cell_report.py``
+   * - ``MANIFEST.txt``
+     - every file with its size and SHA-256, the commit it was packed at
+       (with a note when the work tree had changes), and the files read with
+       the views from the partition's folder and from the kit
+     - ``scripts/handoff_manifest.py``
+
+The pack copies what ``make views-part``, ``make views-top`` and
+``make gds-top`` wrote. It runs in a make of its own that reads only
+``mk/handoff.mk``, so a view that is missing, or older than the layout
+database it came from, stops it with a message naming the target to run,
+and the layout never starts again from this target.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints under ``constraints/`` source the sign-off command's helper,
+which places the port budgets on the mean clock arrival, so they cannot be
+read without the sign-off install. ``scripts/handoff_sdc.tcl`` loads the
+routed netlist with each corner's Liberty and SPEF in OpenROAD, marks the tree
+as built, reads the level's constraints and writes them back with
+``write_sdc``. Each port delay then keeps the specification's budget as a
+number, with ``-reference_pin`` naming the register clock pin nearest the
+mean arrival over all three corners, so the budget still counts from the
+clock's arrival at the registers at whichever corner is timed. The script
+refuses a result that reads a file or names a path, and was seen to do so on
+a scratch copy that appended ``source /opt/signoff/sdc.tcl`` to its output.
+
+Load test
+~~~~~~~~~
+
+Each level, mode and corner gets a session of its own, SS for setup and FF
+for hold, with that corner's Liberty and SPEF. The session runs under
+strace, so every file that it opens is known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - read from
+   * - standard cells
+     - the kit's NLDM Liberty of RVT, LVT and SLVT at SS or FF, the files
+       that the layout reads (``asap7sc7p5t_AO``, ``_OA`` and ``_SIMPLE``
+       of 211120, ``_INVBUF`` of 220122, ``_SEQ`` of 220123)
+   * - SRAM macros
+     - the kit's ``fakeram_256x128.lib`` for the partition and
+       ``fakeram7_256x256.lib`` for the top, typical views at both corners
+   * - the partition, for the top
+     - ``idg_part_slow.lib`` or ``idg_part_fast.lib`` in the partition's
+       hand-off folder
+   * - the level
+     - ``LEVEL.v``, ``LEVEL_CORNER.spef``, ``LEVEL.MODE.sdc`` and, once timed,
+       ``LEVEL_CORNER.lib``
+
+The top's folder holds no copy of the partition's views. The chip takes both
+folders together, and the top's manifest lists the partition files that its
+views were built with, so the check holds them to those sums before it reads
+them. The kit files named above are the only ones allowed from outside the
+folders, and the manifest gives their sums as well.
+
+A run fails on a file that is missing, not in the manifest or changed since,
+a timer error or non-zero exit, a session that does not reach its last line,
+a driver with a load that the SPEF leaves out, and any file opened outside
+the folders and those kit files. It also fails on any warning but two that
+the kit's own views give, Liberty warning 1212 (a timing group from an output
+port) and warning 198 for the taps, which have no Liberty view and are
+linked as black boxes. The worst slack and the
+total negative slack of each session are reported, not judged, since timing
+is the sign-off's. Work files go to ``build/handoff_check``.
+
+The check was seen to fail on four bad copies of the partition's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failure
+   * - the functional SDC with ``source /opt/signoff/sdc.tcl`` put back in
+     - read from outside the hand-off, ``/opt/signoff/sdc.tcl``
+   * - the same SDC with ``set_load`` on a port that does not exist
+     - warning 366, port not found
+   * - ``idg_part_fast.spef`` deleted
+     - file missing, or not in the manifest once that is written afresh,
+       and the session alone stops on the missing file
+   * - the slow SPEF without the net of ``u_update_fifo.sending[0]``
+     - an unannotated driver with a load
+
+Pins of the top
+~~~~~~~~~~~~~~~
+
+``make handoff-pins`` holds the top's LEF, its Liberty at each corner and
+its netlist to the same pins and directions, and the LEF to the *Gianyar-IDG
+specification*, sections Floorplan (Top pins, Top placement) and Power
+(Grid). It checks the side, layer and pitch of every signal pin, that each
+``sgN_`` group lies straight above its partition's ``sg_`` pins, that
+``clk_core`` and ``rst_core_n`` stand within 10 um of the southwest corner,
+the order of ``tin_``, ``clk_noc``, ``rst_noc_n``, ``tout_`` and ``scan_``
+along the south edge, and that VDD and VSS have shapes on M9 alone. It was
+seen to fail on a copy of the LEF with ``clk_core`` moved 50 um east and VSS
+on M8.
+
+Last results
+~~~~~~~~~~~~
+
+These come from the full build of commit 0ffb3eb, copied into a work tree's
+build folder and packed with ``make handoff``. Both cell reports pass, the
+partition's with 25,903 standard cells (7.2% SLVT) and the top's with 99,788
+(23.8% SLVT), and ``make handoff-check`` passes with the figures below. The last column reads
+the same views with the SDC that the layout's views stage wrote instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - setup at SS, layout's SDC (ps)
+   * - ``idg_part``
+     - func
+     - 19.81
+     - 9.94
+     - 20.84
+   * - ``idg_part``
+     - shift
+     - 5,562.46
+     - 15.64
+     - 9,143.43
+   * - ``idg_top``
+     - func
+     - 10.77
+     - 7.23
+     - 10.77
+   * - ``idg_top``
+     - shift
+     - 340.37
+     - 8.09
+     - 340.37
+
+Hold reads the same with either SDC. The partition's functional setup moves
+by 1.0 ps, because the layout picks its reference pin at SS alone. In the
+shift mode the layout's SDC names the functional mode's reference pin, a
+register behind the clock gate of ``u_fft.u_stage1``, and the timer finds no
+rising clock edge there in that mode, so no path from a partition port is
+timed (``report_checks -from sg_valid -unconstrained`` finds none). The
+stand-alone SDC picks its pin in each mode and times them, the worst being
+``sg_valid`` to ``u_parser.slot[0][64]`` at 5,562.46 ps. With either SDC the
+timer's ``check_setup`` finds 8,656 unconstrained endpoints in the
+partition's shift mode (4,910 ``SI`` and 3,171 ``D`` pins, 256 macro
+write-data pins and 319 output ports) and none in the functional mode.
+Registers that see no rising clock edge behind their clock gate would leave
+just such endpoints, but we have looked at the one register only and have
+not found why. The sign-off's own shift-mode figures were not compared.
+
+The parasitics leave 25 drivers of the partition and 161 of the top
+unannotated, and none of them has a load. In the partition all 25 are full
+adders' ``CON`` outputs on nets with nothing else on them. In the top 17 are
+such outputs, 80 are ``CON`` outputs left open and 64 are the partitions'
+``upd_seq`` outputs, which the top does not use.
+
+The pin check fails on the top. Every pin is on its planned edge and on M5,
+the supply pins are M9 straps, the three views agree, each ``sgN_`` group is
+straight above its partition's pins and both corner pins stand within 5.2 um
+of the southwest corner. The misses are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - planned
+     - built
+   * - ``tin_`` west of the centre (x = 260.5 um)
+     - all 259
+     - x = 198.5 to 270.7 um
+   * - ``tout_`` east of the centre
+     - all 259
+     - x = 241.9 to 282.3 um
+   * - ``clk_noc``, ``rst_noc_n`` between ``tin_`` and ``tout_``
+     - at the centre
+     - x = 233.5 and 240.5 um, among the ``tin_`` pins
+   * - ``scan_`` at the two ends
+     - all 258
+     - 98 west, 118 east, 42 among the tile pins
+   * - south pitch
+     - 0.480 um
+     - mostly 0.096 um, 0.048 um at the least
+   * - north pitch
+     - 0.288 um
+     - 0.384 um
+
+The partition's abstract was read as far as the top needs it. Its south pins
+stand on M3 (209) and M5 (185), where its pin table plans M5 alone.
+
 Known weaknesses
 ----------------
 
@@ -642,15 +957,51 @@ figure that sign-off reads, and neither is covered by a check.
   and broke the slew limit until the routed slew ECO split it. A bound in
   the tree script itself was tried and lost 98 ps of setup elsewhere (run
   015), so the ECO is what holds this limit.
-* The banks are clocked ahead of the registers on purpose, which spares
-  hold cells on their inputs, but in run 015 the earliest bank clock pin
-  came 172 ps ahead of the clock's mean arrival (159 ps in run 014, 145 ps
-  in run 017), where the tree script aims at 80 ps. Setup and hold into and out of the banks pass at sign-off
-  on their typical-only views. Until the skew row over every pin was added,
-  no check of ours bounded the lead; on run 019's layout that row reads
-  190.9 ps against 100 ps and fails (``signoff/pending``).
+* The banks are hung on the tree 80 ps ahead of the registers and came
+  145 to 172 ps ahead once routed (runs 014 to 017), which put the skew
+  over every pin at 190.9 ps in run 019. From run 021 the ECO stage trims
+  each bank on the stage's own extraction to 25 ps ahead of the top
+  registers' mean, but the trim's target is the mean of the top's own
+  registers, not the flat window with the partitions' insides, and the
+  step of its smallest delay buffer leaves the banks spread over about
+  22 ps. Only the flat skew row over every pin checks the result.
+* The trim's delay buffers sit at each bank's pin buffer, beside the macro,
+  and are legalized with every other cell locked; a bank whose pin buffer
+  stands in a full row would push them away along a longer wire. The
+  stage's log prints each bank's arrival after the trim, and no check of
+  ours bounds that distance.
+
 * Hold at FF has little in hand: in run 015 sign-off reads +5.7 ps and the
   flat run +5.8 ps, on scan links in both modes; in run 017 both read
   +7.9 ps, on the scan link from ``u_link0.head_address[16]`` to
   ``u_tile.pending_ut4[6]``. In run 014 the flat run read
   +0.4 ps in the shift mode where sign-off read +3.5 ps.
+
+The next were found by the hand-off load test and pin check
+(``make handoff-check``, ``make handoff-pins``) and are not mended.
+
+* The hand-off SDC gives each port budget against ``-reference_pin``, a
+  register clock pin inside the routed netlist, so it can be used only
+  with that netlist, not with the Liberty view alone.
+* With the partition's shift-mode constraints, the open timer finds 8,656
+  unconstrained endpoints (4,910 scan inputs, 3,171 data pins, 256 macro
+  write-data pins and 319 outputs), with the layout's own SDC and with the
+  hand-off SDC, and none in the functional mode. The cause was not found;
+  the sign-off's ``constrained`` check passes the partition in both modes,
+  and the two were not compared.
+* The layout's own shift SDC of the partition reuses the functional mode's
+  reference pin, a register behind the ``u_fft.u_stage1`` clock gate that
+  gets no rising edge in the shift mode, so the open timer leaves every
+  partition port untimed with it (setup reads 9,143 ps). The hand-off SDC
+  names another pin and times the ports.
+* The top's south edge is not laid out as the specification's floorplan
+  plans: the ``tin_`` pins (x 198.5 to 270.7 um) and ``tout_`` pins (241.9 to
+  282.3 um) overlap across the centre, ``clk_noc`` and ``rst_noc_n`` stand
+  among the ``tin_`` pins, 42 scan pins sit between the tile groups, and the
+  pitch is mostly 0.096 um against the planned 0.480 um (north 0.384 um
+  against 0.288 um). The floorplan holds these pins to the south edge only
+  and leaves their order to the pin placer. ``make handoff-pins`` fails on
+  it (``signoff/pending``). Every pin is on its planned side and layer, and
+  ``clk_core`` is 4.14 um from the southwest corner.
+* The partition's south pins are on M3 (209) and M5 (185), where the
+  specification plans M5 alone.
