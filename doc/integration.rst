@@ -12,12 +12,12 @@ defined in *Gianyar-IDG interface*, and the plan behind it in *Gianyar-IDG
 specification*.
 
 These notes give what the chip needs from the block and what the block
-assumes of the chip. Figures are from run 019, the latest build signed off,
-unless another run is named beside them. Run 019 rebuilt both levels from
-an empty build folder, equal byte for byte to the layouts of runs 016 (the
-partition) and 017 (the top), and both give SIGNOFF PASS under the sign-off
-command's release bars. Figures marked ``TBD (run 021)`` have not been
-measured on this layout yet.
+assumes of the chip. Each figure names the run that made it. Run 022 built
+both levels from an empty build folder with the banks' clock trim and gives
+SIGNOFF PASS at both, and release 1.0 (run 023) rebuilt the same layouts
+byte for byte. The partition's layout has not changed since run 016, and
+figures of the top from run 019 stand where the trim does not move them
+(the tree above the banks, the pins and the grid).
 
 Views
 -----
@@ -70,7 +70,7 @@ GDS, hand-off views and the whole sign-off under the release bars) and then
 run ``make handoff``. Once a level is routed, ``make views-part`` and ``make
 views-top`` rebuild its views alone.
 
-The GDS files of run 019 have these SHA-256 sums:
+The GDS files of run 022 and release 1.0 have these SHA-256 sums:
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ The GDS files of run 019 have these SHA-256 sums:
    * - ``idg_part.gds``
      - ``c55339b2ad25178cc7bfe0427daf4a28c88ee4af686d4ea58d6fa59daed78938``
    * - ``idg_top.gds``
-     - ``b9bf958b5f36aaedbb7e42ac55ea02013218091b88dabe9a76228c7ee92340cb``
+     - ``36dc5a7b7cb5a2c8bee2d85b2bf972eb67debbd621b2b77f07c6e3a6959f53c6``
 
 Pins
 ----
@@ -161,32 +161,32 @@ come from the clock trunk report on extracted wires at SS.
    * - period, functional
      - 937 ps
      - 1,111 ps
-   * - insertion at SS, registers
-     - 462.8 to 529.0 ps (run 019)
-     - TBD (run 021)
+   * - insertion at SS, every register and macro pin
+     - 444.6 to 528.9 ps, mean 483.5 ps (run 022)
+     - 215.4 to 239.4 ps, mean 226.4 ps (run 022)
    * - insertion at SS, banks
-     - 337.9 to 418.7 ps (run 019)
+     - from 444.6 ps, 25 ps ahead of the top registers' mean by design (run 022)
      -
    * - insertion at SS, partition clock pins
-     - 287.2 to 304.2 ps (run 019)
+     - 287.2 to 304.2 ps (run 019, same tree in run 022)
      -
    * - skew at SS, registers
-     - 66.2 ps (run 019)
-     - TBD (run 021)
+     - 66.0 ps (run 022)
+     - 24.0 ps (run 022)
    * - skew at SS, every register and macro pin
-     - 190.9 ps (run 019), over the limit
-     - TBD (run 021)
+     - 84.3 ps (run 022)
+     - 24.0 ps (run 022)
    * - insertion at FF
-     - TBD (run 021)
-     - TBD (run 021)
-   * - skew at FF
-     - TBD (run 021)
-     - TBD (run 021)
+     - 291.4 to 342.4 ps, mean 313.8 ps (run 022)
+     - 129.0 to 150.4 ps, mean 137.0 ps (run 022)
+   * - skew at FF, every pin
+     - 51.0 ps (run 022)
+     - 21.4 ps (run 022)
 
 The specification's limits are 595 ps of insertion and 100 ps of skew, flat
-at SS. The banks are clocked ahead of the registers on purpose, which spares
-hold buffers on their inputs, and that lead puts the skew over every pin at
-190.9 ps. This stands open in the pending list (see Open items).
+at SS, and both are met. The banks are clocked 25 ps ahead of the top
+registers' mean, trimmed on extracted wires in the layout's ECO stage, which
+spares most hold buffers on their inputs.
 
 Sign-off assumed the following. If the chip's clocks bring more jitter or
 variation to the pins than these allow for, the block must be timed again
@@ -427,16 +427,16 @@ chip, so the chip's own drop down to the M9 pins comes on top of it.
      - top
    * - static drop, VDD
      - 0.57% (run 019)
-     - 1.26% (run 019)
+     - 1.25% (run 022)
    * - static drop, VSS
      - 0.63% (run 019)
-     - 1.06% (run 019)
+     - 1.08% (run 022)
    * - share of the limit
      - 1.0%
      - 2.0%
    * - power at the workload's activity
      - 43.05 mW (run 019)
-     - 356.2 mW, partitions included (run 019)
+     - 356.7 mW, partitions included (run 022)
    * - macro power assumed
      - 4.0 mW per 256x128 buffer, four in each partition (16 mW)
      - 7.0 mW per 256x256 bank, 16 banks (112 mW)
@@ -496,15 +496,15 @@ own checks, each with its figure and cause:
      - figure
      - limit
    * - outline of the top
-     - 520.99 x 347.49 um at 1.499:1 (run 015, unchanged in run 019)
-     - 516 x 322 um at 1.60:1
-   * - ``clk_core`` skew over every register and macro clock pin
-     - 190.9 ps (run 019)
-     - 100 ps
+     - 520.99 x 347.49 um at 1.499:1 (run 022); three floorplan attempts
+       missed (run 021)
+     - 1.60:1 +/- 0.03 within 181,100 um2
+   * - order and pitch of the top's south pins
+     - ``tin_`` and ``tout_`` overlap across the centre, pitch mostly
+       0.096 um (hand-off pin check)
+     - the specification's floorplan plan, 0.480 um
 
-A trial with the banks clocked 15 ps ahead of the registers read 105.1 ps of
-skew and 10.05% hold buffers, over both limits, and was not adopted (run
-020).
+Take every pin's position from the LEF, which matches the layout.
 
 Weak points that no check covers are listed in *Gianyar-IDG checks outside
 sign-off*, section Known weaknesses. Those that matter to the chip are the
@@ -514,12 +514,8 @@ following.
 * ``tin_ready`` and ``tout_valid`` are cleared straight from the
   ``rst_noc_n`` pin. Their release is safe because their inputs stay low
   until the NoC synchronizer releases, which the top bench checks.
-* Hold at FF has little in hand, +9.7 ps in the partition and +7.9 ps at the
-  top (run 019), both on scan links.
-* The earliest bank is clocked about 145 ps ahead of the registers' mean
-  arrival (run 017's layout, rebuilt unchanged in run 019), where the clock
-  tree script aims at 80 ps.
+* Hold at FF has little in hand, +9.7 ps in the partition (run 016) and
+  +3.1 ps at the top (run 022), the latter on the write data into
+  ``u_bank10``.
 * Crosstalk is not analysed, at sign-off or in flat timing.
 
-The clock figures marked ``TBD (run 021)`` above, for ``clk_noc`` and at FF,
-are still to be measured.

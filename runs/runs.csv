@@ -28,3 +28,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 021-bank-trim-and-outline,2026-12-24,idg_top,6_place and trial global route,-252.2,-44624,not measured,15 tracks (none short),not measured,not recorded,uncommitted on b61058b,outline 2: spine 24.3 um and south strip 4.05 um (1.573:1); not adopted
 021-bank-trim-and-outline,2026-12-24,idg_top,top_global_route,-300.9,-29964,10.0,15 tracks at trial route (none short),not measured,not recorded,uncommitted on b61058b,outline 3a: die 536.11 x 336.96 um with bank groups spread (1.591:1); detailed route stopped at 22000 violations; not adopted
 021-bank-trim-and-outline,2026-12-24,idg_top,top_global_route,-144.2,-3796,10.3,none at trial route,not measured,not recorded,uncommitted on b61058b,outline 3b: die 533.52 x 339.39 um (1.572:1); not adopted
+022-bank-trim-signoff,2026-12-24,idg_part,SIGNOFF PASS (recorded),22.5,0,9.7,0,0,4188,e8f94ef,rebuilt from an empty folder; equal byte for byte to run 019's layout
+022-bank-trim-signoff,2026-12-24,idg_top,SIGNOFF PASS (recorded),18.8,0,3.1,none short at global route,0,14806,e8f94ef,bank clock trim in the ECO stage; flat skew over every pin 84.3 ps; hold buffers 9.24%

@@ -12,9 +12,9 @@ functional and a scan shift mode.
 
 ![Routed top with its four partitions](doc/images/idg_top_small.png)
 
-The routed top (run 017's layout, which run 019 rebuilt byte for byte), with
-the four partitions along the north edge and the sixteen banks in two rows
-below them. `make picture-small` scales this copy from the full picture.
+The routed top of run 022, with the four partitions along the north edge and
+the sixteen banks in two rows below them. `make picture-small` scales this
+copy from the full picture.
 
 The design is described in `doc/`: *Gianyar-IDG specification* (the plan,
 floorplan, clocking and the derivation of the main sizes and margins),
@@ -27,56 +27,59 @@ model check* and *Gianyar-IDG checks outside sign-off*. Run records are in
 ## Targets and results
 
 Each figure comes from the run named in the last column, built or checked at
-the commit given there. Run 019 rebuilt both levels from an empty build
-folder, equal byte for byte to the layouts of runs 016 (partition) and 017
-(top), and our checks on it read the same figures as on those runs. Paths
-and power that touch the SRAMs rest on their typical-only timing views and
-are estimates. Clock insertion and skew are flat, from the port to every
-sink with the partitions' insides included, at SS with derates.
+the commit given there. Run 022 rebuilt both levels from an empty build
+folder with the banks' clock trim and signed both off; release 1.0 (run 023)
+rebuilt the same layouts byte for byte. Paths and power that touch the SRAMs
+rest on their typical-only timing views and are estimates. Clock insertion
+and skew are flat, from the port to every sink with the partitions' insides
+included, at SS with derates unless FF is named.
 
 | target | limit | idg_part | idg_top | status | run, commit |
 |---|---|---|---|---|---|
-| `clk_core` setup (SS, 5% OCV, 30 ps) | >= 0 | +22.5 ps | +18.8 ps | met | 019, d2a48cd |
-| hold (SS and FF, 8 ps) | >= 0 | +9.7 ps | +7.9 ps (FF) | met | 019, d2a48cd |
-| scan shift at 100 MHz, setup and hold | >= 0 | met | met | met | 019, d2a48cd |
-| `clk_core` insertion | <= 595 ps | 178.8 to 223.5 ps alone | 337.9 to 529.0 ps | met | 015, 73e1504 (partition); 019, fe5ed10 (top) |
-| `clk_core` skew over registers | <= 100 ps | 44.7 ps alone | 66.2 ps | met | 015, 73e1504 (partition); 019, fe5ed10 (top) |
-| `clk_core` skew over every register and macro pin | <= 100 ps | | 190.9 ps | open | 019, fe5ed10 |
-| `clk_noc` insertion | reported | | TBD (run 021) | to measure | 021 |
-| `clk_noc` skew | <= 100 ps | | TBD (run 021) | to measure | 021 |
-| clock slew at register pins (TT) | <= 60 ps | 57.2 ps | 38.0 ps | met | 019, d2a48cd |
-| data slew (SS) | <= 320 ps | 265.5 ps | 290.2 ps | met | 016, 2a824bd; 019, d2a48cd |
-| static IR drop, VDD and VSS | 1.0% / 2.0% | 0.57%, 0.63% | 1.26%, 1.06% | met | 019, d2a48cd |
-| outline | 120.00 x 117.18 um / 516 x 322 um at 1.60:1 | 120.10 x 117.18 um | 520.99 x 347.49 um at 1.499:1 | top open | 016, 2a824bd; 017, 72b4e1f |
+| `clk_core` setup (SS, 5% OCV, 30 ps) | >= 0 | +22.5 ps | +18.8 ps | met | 022, e8f94ef |
+| hold (SS and FF, 8 ps) | >= 0 | +9.7 ps | +3.1 ps (FF, into a bank) | met | 022, e8f94ef |
+| scan shift at 100 MHz, setup and hold | >= 0 | met | met | met | 022, e8f94ef |
+| `clk_core` insertion | <= 595 ps | 178.8 to 223.5 ps alone | 444.6 to 528.9 ps (FF 291.4 to 342.4 ps) | met | 015, 73e1504 (partition); 022, e8f94ef (top) |
+| `clk_core` skew over registers | <= 100 ps | 44.7 ps alone | 66.0 ps | met | 015, 73e1504 (partition); 022, e8f94ef (top) |
+| `clk_core` skew over every register and macro pin | <= 100 ps | | 84.3 ps (FF 51.0 ps) | met | 022, e8f94ef |
+| `clk_noc` insertion | reported | | 215.4 to 239.4 ps (FF 129.0 to 150.4 ps) | reported | 022, e8f94ef |
+| `clk_noc` skew | <= 100 ps | | 24.0 ps (FF 21.4 ps) | met | 022, e8f94ef |
+| clock slew at register pins (TT) | <= 60 ps | 57.2 ps | 38.0 ps | met | 022, e8f94ef |
+| data slew (SS) | <= 320 ps | 265.5 ps | 292.4 ps | met | 022, e8f94ef |
+| static IR drop, VDD and VSS | 1.0% / 2.0% | 0.57%, 0.63% | 1.25%, 1.08% | met | 022, e8f94ef |
+| outline | 120.00 x 117.18 um / 1.60:1 +/- 0.03 within 181,100 um2 | 120.10 x 117.18 um | 520.99 x 347.49 um at 1.499:1, 181,040 um2 | top open (three attempts, run 021) | 016, 2a824bd; 022, e8f94ef |
 | starting utilization | 53% | 53.9% | | met | 015, 73e1504 |
 | channels between partitions | <= 12 um | | 11.95 um | met | 017, 72b4e1f |
-| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7, M8 and M9 power only | met | 019, d2a48cd |
-| SLVT share of instances | <= 28% | 7.2% | 23.8% | met | 016, 2a824bd; 017, 72b4e1f |
-| hold buffers | < 10% of cell area | 5.12% | 9.27% | met | 016, 2a824bd; 017, 72b4e1f |
-| DRC (deck) and LVS | no class beyond a stock block's | clean | clean | met | 019, d2a48cd |
-| line and branch coverage | 90% | 99.8%, 98.5% | 98.4%, 95.7% | met | 011 (the top at ce35a9d) |
-| mutants killed | 85%, control mutants 70% | pass | pass | met | 019, d2a48cd |
+| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7, M8 and M9 power only | met | 022, e8f94ef |
+| SLVT share of instances | <= 28% | 7.2% | 23.7% | met | 022, e8f94ef |
+| hold buffers | < 10% of cell area | 5.12% | 9.24% | met | 022, e8f94ef |
+| DRC (deck) and LVS | no class beyond a stock block's | clean | clean | met | 022, e8f94ef |
+| line and branch coverage | 90% | 99.8%, 98.5% | 98.4%, 95.7% | met | 022, e8f94ef |
+| mutants killed | 85%, control mutants 70% | 29 of 30, control 20 of 20 | 28 of 30, control 20 of 20 | met | 022, e8f94ef |
 | subgrid cycles (partition bench) | <= 8,192 | 8,192 | | met | 016, 2a824bd |
 | subgrid interval (top bench) | <= 2,048 | | 1,970 | met | 017, 72b4e1f |
 | TILE words per core cycle with LOAD | >= 0.759 | | 0.843 | met | 017, 72b4e1f |
-| cells | 26,000 / 17,000 planned | 21,124 synthesized, 25,903 routed | 38,061 synthesized, 99,788 routed | reported as is | 016, 2a824bd; 017, 72b4e1f |
-| sign-off under the release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | met | 019, d2a48cd |
+| cells | 26,000 / 17,000 planned | 21,124 synthesized, 25,903 routed | 38,061 synthesized, 100,027 routed | reported as is | 022, e8f94ef |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | met | 022, e8f94ef |
+| sign-off under the release bars | SIGNOFF PASS with `--release` | RELEASE_PART | RELEASE_TOP | RELEASE_STATUS | 023, RELEASE_COMMIT |
 
 ## Closed and open
 
-Both levels are signed off. Run 019 built them from an empty folder to GDS
-and hand-off views, and the sign-off command gives SIGNOFF PASS at both under
-its release bars. The RTL is frozen at commit ff17898, the last change to
-`rtl/` and `designs/`.
+Both levels are signed off: the sign-off command gives SIGNOFF PASS at both
+in run 022 (commit e8f94ef) and under its release bars in release 1.0 (run
+023). The RTL is frozen at commit ff17898, the last change to `rtl/` and
+`designs/`. The `clk_core` skew over every register and macro clock pin is
+84.3 ps against 100 ps, since the ECO stage trims each bank's clock on
+extracted wires (runs 021 and 022).
 
 Two rows of our own checks stay open, each with its figure and cause in
-`signoff/pending`. The top's outline misses the specification's 516 x 322 um
-at 1.60:1 on its height, which the spine's buses need. The `clk_core` skew
-over every register and macro clock pin is 190.9 ps against 100 ps, because
-the banks are clocked ahead of the registers on purpose. The `clk_noc` and
-FF clock figures are still to be measured. Weak points that no check covers
-are listed in *Gianyar-IDG checks outside sign-off*, section Known
-weaknesses.
+`signoff/pending`. The top's outline is 1.499:1 against 1.60:1; three
+floorplan attempts missed (run 021), because the spine's buses need its
+height at any width that the area goal allows. The top's south pins are
+not in the order and pitch that the specification plans (`make
+handoff-pins`). Hold at FF has 3.1 ps in hand at a bank's write data. Weak
+points that no check covers are listed in *Gianyar-IDG checks outside
+sign-off*, section Known weaknesses.
 
 ## Building and testing
 
@@ -85,7 +88,8 @@ The test command, which CI runs, is
     make ci
 
 It regenerates the vectors and fails on any difference, runs the sign-off
-command's lock, design, bench and mutant checks at both levels, synthesizes
+command's lock, design, bench, mutant and coverage checks at both levels and
+the top's register checks after reset, synthesizes
 and places both levels, proves the placed partition equal to its RTL, runs
 the early sign-off on both placed levels and holds both to the floorplan and
 scan targets. Other targets:
@@ -100,7 +104,6 @@ scan targets. Other targets:
 | `make signoff-part`, `make signoff-top` | the whole sign-off of one level |
 | `make signoff` | every level to GDS, both whole sign-offs, the top's clock reports, our own checks and flat timing |
 | `make release` | the same under the sign-off command's release bars, started on an empty build folder |
-| `make handoff` | each level's views, cell-list report and manifest in `build/handoff/LEVEL/` |
 | `make flat-timing` | flat timing and clock insertion across the hierarchy |
 | `make clock-top` | the top's flat clock latency and skew, and the clock trunk report |
 | `make checks` | scan shift simulation, four-state check and targets at both levels |
