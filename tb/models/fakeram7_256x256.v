@@ -24,8 +24,16 @@ module fakeram7_256x256 (
     // edges later, and every write must have had that read. A core reset may
     // cut the lane between the two, so a read that is never written back is
     // allowed only where the bank then stays idle, as it does through a reset.
+    // In scan shift the lane's registers hold shifted patterns, so the
+    // simulation of that mode turns the rule off with +no_bank_enable_rule.
     localparam integer TURN = 4;
     localparam integer QUIET = 12;
+
+    reg rule_on = 1'b1;
+    initial begin
+        if ($test$plusargs("no_bank_enable_rule"))
+            rule_on = 1'b0;
+    end
 
     integer edges = 0;
     integer quiet_until = -1;
@@ -42,12 +50,12 @@ module fakeram7_256x256 (
         edges = edges + 1;
 
         // The first edges have no history, and a random start may write there
-        if (write && edges > TURN && !(read_history[TURN-1] && written_back))
+        if (rule_on && write && edges > TURN && !(read_history[TURN-1] && written_back))
             $fatal(1, "%m wrote address %h without reading it %0d edges before", addr_in, TURN);
 
         if (read_history[TURN-1] && !written_back)
             quiet_until = edges + QUIET;
-        if (access && edges <= quiet_until)
+        if (rule_on && access && edges <= quiet_until)
             $fatal(1, "%m enabled within %0d edges of a read that was not written back", QUIET);
 
         read_history = {read_history[TURN-2:0], access && !write};
