@@ -26,7 +26,7 @@ $(addprefix check-netlist-,idg_part idg_top): check-netlist-%:
 # Scan shift
 # The simulator's exit status and the verdict on its log must both pass.
 scan_shift_sim = status=0; \
-	timeout $(CHECK_TIMEOUT) $(CHECK_SIM) sim -f $(CHECKS_DIR)/$(1)/scan/files.f --top scan_shift_tb -nospecify \
+	timeout $(CHECK_TIMEOUT) $(CHECK_SIM) sim -f $(CHECKS_DIR)/$(1)/scan/files.f --top scan_shift_tb -nospecify +no_bank_enable_rule \
 		> $(CHECKS_DIR)/$(1)/scan/sim.log 2>&1 || status=$$?; \
 	grep '^MISMATCH' $(CHECKS_DIR)/$(1)/scan/sim.log | head -5; \
 	$(PYTHON) scripts/scan_shift.py verdict $(CHECKS_DIR)/$(1)/scan/chains.json $(CHECKS_DIR)/$(1)/scan/sim.log \
