@@ -30,3 +30,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 021-bank-trim-and-outline,2026-12-24,idg_top,top_global_route,-144.2,-3796,10.3,none at trial route,not measured,not recorded,uncommitted on b61058b,outline 3b: die 533.52 x 339.39 um (1.572:1); not adopted
 022-bank-trim-signoff,2026-12-24,idg_part,SIGNOFF PASS (recorded),22.5,0,9.7,0,0,4188,e8f94ef,rebuilt from an empty folder; equal byte for byte to run 019's layout
 022-bank-trim-signoff,2026-12-24,idg_top,SIGNOFF PASS (recorded),18.8,0,3.1,none short at global route,0,14806,e8f94ef,bank clock trim in the ECO stage; flat skew over every pin 84.3 ps; hold buffers 9.24%
+023-release-1.0,2026-12-24,idg_part,SIGNOFF PASS (release),22.5,0,9.7,0,0,4188,015ef55,release 1.0 from a clean clone and an empty folder; equal byte for byte to run 022
+023-release-1.0,2026-12-24,idg_top,SIGNOFF PASS (release),18.8,0,3.1,none short at global route,0,14806,015ef55,release 1.0; scan shift failed on the new bank model rule and passes with 25ebfb4; pin plan check fails

@@ -55,19 +55,20 @@ included, at SS with derates unless FF is named.
 | hold buffers | < 10% of cell area | 5.12% | 9.24% | met | 022, e8f94ef |
 | DRC (deck) and LVS | no class beyond a stock block's | clean | clean | met | 022, e8f94ef |
 | line and branch coverage | 90% | 99.8%, 98.5% | 98.4%, 95.7% | met | 022, e8f94ef |
-| mutants killed | 85%, control mutants 70% | 29 of 30, control 20 of 20 | 28 of 30, control 20 of 20 | met | 022, e8f94ef |
+| mutants killed | 85%, control mutants 70% | 29 of 30, control 20 of 20 | 29 of 30, control 20 of 20 | met | 023, 015ef55 |
 | subgrid cycles (partition bench) | <= 8,192 | 8,192 | | met | 016, 2a824bd |
 | subgrid interval (top bench) | <= 2,048 | | 1,970 | met | 017, 72b4e1f |
 | TILE words per core cycle with LOAD | >= 0.759 | | 0.843 | met | 017, 72b4e1f |
 | cells | 26,000 / 17,000 planned | 21,124 synthesized, 25,903 routed | 38,061 synthesized, 100,027 routed | reported as is | 022, e8f94ef |
 | sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | met | 022, e8f94ef |
-| sign-off under the release bars | SIGNOFF PASS with `--release` | RELEASE_PART | RELEASE_TOP | RELEASE_STATUS | 023, RELEASE_COMMIT |
+| sign-off under the release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | met | 023, 015ef55 |
 
 ## Closed and open
 
-Both levels are signed off: the sign-off command gives SIGNOFF PASS at both
-in run 022 (commit e8f94ef) and under its release bars in release 1.0 (run
-023). The RTL is frozen at commit ff17898, the last change to `rtl/` and
+Release 1.0 is commit 25ebfb4 (tag `v1.0`), recorded in run 023. Both
+levels are signed off: the sign-off command gives SIGNOFF PASS at both in
+run 022 (commit e8f94ef) and under its release bars in run 023 (commit
+015ef55, the same layouts byte for byte). The RTL is frozen at commit ff17898, the last change to `rtl/` and
 `designs/`. The `clk_core` skew over every register and macro clock pin is
 84.3 ps against 100 ps, since the ECO stage trims each bank's clock on
 extracted wires (runs 021 and 022).
