@@ -153,13 +153,16 @@ foreach port [get_ports *] {
   }
 }
 
-# The stream pins are spread evenly on M5 tracks between the pairs, data bits
-# in order and the handshake last, so that the top can stand its own pins
-# straight above them.
+# The stream pins stand on M5 tracks at the planned pitch, centred in the gap
+# between the pairs, data bits in order and the handshake last, so that the
+# top can stand its own pins straight above them.
 set stream_pins [concat [lsort -dictionary $stream_pins] [lsort $stream_controls]]
 set west_inner_x [expr {$west_pair_x + $pair_width + $macro_halo_x}]
 set east_inner_x [expr {$east_pair_x - $macro_halo_x}]
-set stream_pitch [snap_down [expr {($east_inner_x - $west_inner_x) / ([llength $stream_pins] + 1)}] $m5_pitch]
+set stream_pitch [snap_down $stream_pin_pitch $m5_pitch]
+if {$stream_pitch * ([llength $stream_pins] - 1) > $east_inner_x - $west_inner_x} {
+  error "the [llength $stream_pins] stream pins at $stream_pitch um do not fit between the pairs"
+}
 set stream_x [snap_down [expr {($west_inner_x + $east_inner_x) / 2 - $stream_pitch * ([llength $stream_pins] - 1) / 2.0}] $m5_pitch]
 foreach name $stream_pins {
   place_pin -pin_name $name -layer $pin_layer_vertical -location [list $stream_x $die_ury] -force_to_die_boundary

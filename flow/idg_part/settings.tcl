@@ -15,6 +15,8 @@ set min_routing_layer M2
 set max_routing_layer M6
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
+# Pitch of the subgrid stream pins on the north edge (specification, Partition pins)
+set stream_pin_pitch 0.288
 set south_pin_layers {M3 M5}
 # Width of the top's bank pair and its channel, which lie under the middle
 # of the partition

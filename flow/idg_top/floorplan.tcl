@@ -203,9 +203,8 @@ make_region lane [list [spine_box [expr {($core_llx + $core_urx) / 2}] $insts]] 
 # Pins
 # Each subgrid stream pin stands on the north edge straight above the pin of
 # its partition. clk_core and rst_core_n enter at the southwest corner, where
-# the chip's spine drops them. The top's own scan chains have their pins in
-# bands along the south edge, in the order the chains are stitched, and all
-# other pins are on the south edge.
+# the chip's spine drops them. All other pins form one row along the south
+# edge (specification, Floorplan, Top pins).
 set north_y $die_height
 for {set index 0} {$index < 4} {incr index} {
   set inst [dict get $partitions $index]
@@ -225,29 +224,112 @@ set corner_x [expr {$core_llx + 2.0}]
 place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $corner_x 0] -force_to_die_boundary
 place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$corner_x + 1.0}] 0] -force_to_die_boundary
 
-set own_chain_pins {}
+# South row
+# From west to east: the west scan group, the tin_ pins, clk_noc and
+# rst_noc_n on either side of the die's centre, the tout_ pins, and the east
+# scan group, at south_pin_pitch on M5 tracks. The tile ports' data bits run
+# in order, with their handshake next to the centre. Each chain's scan_in and
+# scan_out stand side by side. A chain belongs to the end on its side of the
+# centre, and each end group is ordered by the chains' positions, so that the
+# wires from the pins to the chains run along the south strip without
+# crossing: a partition's chain sits at its pin on that partition, one of the
+# top's own chains at the middle of its band (see the scan stitch stage).
+proc bus_pins {prefix} {
+  set bits {}
+  set others {}
+  foreach port [get_ports "${prefix}*"] {
+    set name [get_full_name $port]
+    if {[regexp "^${prefix}data\\\[(\\d+)\\\]$" $name -> bit]} {
+      lappend bits [list $bit $name]
+    } else {
+      lappend others $name
+    }
+  }
+  set names {}
+  foreach pair [lsort -integer -index 0 $bits] {
+    lappend names [lindex $pair 1]
+  }
+  return [list $names [lsort $others]]
+}
+
+proc partition_pin_x {port_name} {
+  set net [[$::block findBTerm $port_name] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::partition_master} {
+      set box [$iterm getBBox]
+      return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  return ""
+}
+
+set chain_x {}
 foreach {clock first_chain chain_count} $scan_chain_clocks {
   set band_width [expr {$core_width / $chain_count}]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set index [expr {$first_chain + $chain}]
     set band_middle [expr {$core_llx + ($chain + 0.5) * $band_width}]
     if {$clock eq "clk_noc"} {
       set band_middle [expr {$band_middle + 0.25 * $band_width}]
     }
-    place_pin -pin_name "scan_in\[$index\]" -layer $pin_layer_vertical \
-      -location [list [snap_down [expr {$band_middle - 0.5}] $m5_pitch] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$index\]" -layer $pin_layer_vertical \
-      -location [list [snap_down [expr {$band_middle + 0.5}] $m5_pitch] 0] -force_to_die_boundary
-    lappend own_chain_pins "scan_in\[$index\]" "scan_out\[$index\]"
+    dict set chain_x [expr {$first_chain + $chain}] $band_middle
   }
 }
+set scan_ports [get_ports scan_in*]
+for {set index 0} {$index < [llength $scan_ports]} {incr index} {
+  if {[dict exists $chain_x $index]} {
+    continue
+  }
+  set x [partition_pin_x "scan_in\[$index\]"]
+  if {$x eq ""} {
+    error "scan_in\[$index\] reaches neither a partition nor one of the top's own chains"
+  }
+  dict set chain_x $index $x
+}
+set die_centre [expr {$die_width / 2}]
+set west_scan {scan_en}
+set east_scan {}
+foreach pair [lsort -real -index 1 [lmap {index x} $chain_x {list $index $x}]] {
+  lassign $pair index x
+  set names [list "scan_in\[$index\]" "scan_out\[$index\]"]
+  if {$x < $die_centre} {
+    lappend west_scan {*}$names
+  } else {
+    lappend east_scan {*}$names
+  }
+}
+lappend east_scan scan_mode
 
-set south_pins {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {![regexp {^sg\d_} $name] && $name ni {clk_core rst_core_n} && $name ni $own_chain_pins} {
-    lappend south_pins $name
+lassign [bus_pins tin_] tin_bits tin_handshake
+lassign [bus_pins tout_] tout_bits tout_handshake
+set south_row [concat $west_scan $tin_bits $tin_handshake {clk_noc rst_noc_n} $tout_handshake $tout_bits $east_scan]
+
+# M5 tracks lie at m5_track_offset plus a multiple of the pitch; the row's
+# middle, between clk_noc and rst_noc_n, falls on the die's centre.
+set step [expr {round($south_pin_pitch / $m5_pitch)}]
+set centre_pin [lsearch -exact $south_row clk_noc]
+set centre_track [expr {($die_centre - $m5_track_offset) / $m5_pitch - $step / 2.0}]
+set first_track [expr {round($centre_track) - $centre_pin * $step}]
+set x [expr {$m5_track_offset + $first_track * $m5_pitch}]
+if {$x < $corner_x + 1.0 + $south_pin_pitch} {
+  error "the south row of [llength $south_row] pins at $south_pin_pitch um reaches the corner pins"
+}
+foreach name $south_row {
+  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + $step * $m5_pitch}]
+}
+puts [format "floorplan: south row of %d pins from x %.3f to %.3f um" \
+  [llength $south_row] [expr {$m5_track_offset + $first_track * $m5_pitch}] [expr {$x - $step * $m5_pitch}]]
+
+# Every pin has its place now
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
   }
 }
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+if {[llength $unplaced] > 0} {
+  error "[llength $unplaced] pins have no place: [lrange $unplaced 0 4]"
+}

@@ -29,6 +29,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
+# The south row's pitch and the M5 tracks' offset (specification, Top pins)
+set south_pin_pitch 0.48
+set m5_track_offset 0.012
 set tap_distance 25
 set min_row_width 14.0
 

@@ -4,7 +4,8 @@ source flow/stages/load.tcl
 # Chains of one clock each. A clock's flops are cut into vertical bands of
 # equal count, west to east, and each band is one chain: up its western half
 # and down its eastern half, so that both ends of a chain lie at the south
-# edge under the band, where its pins are.
+# edge under the band. A partition's chain pins stand there; the top's stand
+# in the two end groups of its south row, joined along the south strip.
 
 proc is_listed {name patterns} {
   foreach pattern $patterns {

@@ -10,7 +10,11 @@ source flow/stages/backend_report.tcl
 # read setup 7.5 ps worse than this stage's own (-4.0 ps against +3.55 ps, from
 # u_part2/upd_mask[0] into u_link2), so setup keeps 10 ps.
 set eco_setup_margin 10
-set eco_hold_margin 3
+# This stage read hold at FF 4.3 ps better than the sign-off did on the same
+# path in run 022 (+7.4 against +3.1 ps, into u_bank10's write data), and a
+# partition's insides read a few ps worse in flat timing than alone, so hold
+# keeps 10 ps here.
+set eco_hold_margin 10
 # Percent of the slew limit that the last slew repair keeps in hand
 set eco_slew_margin 5
 
