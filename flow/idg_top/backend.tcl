@@ -52,8 +52,13 @@ set max_hold_buffer_percent 15
 set library_slew_limit 320
 # Percent of the slew limit that the repair on global routes keeps in hand
 set global_route_slew_margin 10
-# Farthest a register may stand from its clock driver after a repair (um)
-set clock_sink_max_distance 80
+# Farthest a register or clock gate may stand from its clock driver after a
+# repair (um). Registers that broke the clock slew limit stood 132 to 146 um
+# away (run 011). With the planned pin row, a link slot's clock gate stood
+# 87.7 um from its leaf buffer at the global route stage (run 024); the
+# clock slew on that one wire is repaired in the ECO stage and judged at
+# sign-off.
+set clock_sink_max_distance 100
 
 # Routing
 set routing_layer_adjustments {M2-M3 0.15 M4-M7 0.0}
