@@ -106,14 +106,17 @@ edges. The exact shapes are in the LEF.
      - 2
      - 4.1 um and 5.1 um from the southwest corner
    * - south
-     - ``scan_in`` and ``scan_out`` 80..127, the top's own chains
-     - 96
-     - one input and output pair per chain, spread evenly over the edge
-   * - south
-     - ``tin_`` (259), ``tout_`` (259), ``clk_noc``, ``rst_noc_n``,
-       ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` 0..79
-     - 682
-     - order and spacing set by the pin placer, at least two tracks apart
+     - from west to east: ``scan_en`` and the scan pairs of the chains in the
+       west half, ``tin_data[0]`` to ``[255]``, ``tin_last``, ``tin_ready``,
+       ``tin_valid``, ``clk_noc`` and ``rst_noc_n`` on either side of the
+       centre, ``tout_last``, ``tout_ready``, ``tout_valid``,
+       ``tout_data[0]`` to ``[255]``, the scan pairs of the chains in the
+       east half and ``scan_mode``
+     - 778
+     - one row on M5 at 0.480 um pitch, x = 74.0 to 447.0 um, with
+       ``clk_noc`` at 260.3 um and ``rst_noc_n`` at 260.7 um; each chain's
+       ``scan_in`` and ``scan_out`` stand side by side, ordered by the
+       chain's position in the die
    * - east, west
      - none
      - 0
@@ -122,12 +125,6 @@ edges. The exact shapes are in the LEF.
      - ``VDD``, ``VSS``
      -
      - M9 straps (see Power)
-
-The specification plans ``tin_`` west of the south edge's centre, ``clk_noc``
-and ``rst_noc_n`` at the centre and ``tout_`` east of it (*Gianyar-IDG
-specification*, section Floorplan). The floorplan script only holds these
-pins to the south edge and leaves their order to the pin placer, so the chip
-should take their positions from the LEF.
 
 Inside the top, each partition takes its stream on M5 at its north edge and
 everything else on M3 and M5 at its south edge, with supply pins on its M6
@@ -157,7 +154,7 @@ come from the clock trunk report on extracted wires at SS.
      - ``clk_noc``
    * - pin
      - south edge, M5, 4.1 um from the southwest corner
-     - south edge, M5, placed by the pin placer
+     - south edge, M5, at the centre, x = 260.3 um
    * - period, functional
      - 937 ps
      - 1,111 ps
