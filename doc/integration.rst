@@ -12,12 +12,13 @@ defined in *Gianyar-IDG interface*, and the plan behind it in *Gianyar-IDG
 specification*.
 
 These notes give what the chip needs from the block and what the block
-assumes of the chip. Each figure names the run that made it. Run 022 built
-both levels from an empty build folder with the banks' clock trim and gives
-SIGNOFF PASS at both, and release 1.0 (run 023) rebuilt the same layouts
-byte for byte. The partition's layout has not changed since run 016, and
-figures of the top from run 019 stand where the trim does not move them
-(the tree above the banks, the pins and the grid).
+assumes of the chip. Each figure names the run that made it. Run 024 built
+both levels from an empty build folder with the pins as the specification
+plans them and gives SIGNOFF PASS at both; it is the layout to take.
+Release 1.0 (run 023) is run 022's layout, whose south pins stood in the
+pin placer's order, and has not been released again on run 024's. Figures
+from earlier runs stand where run 024 did not move them (the grid, the chain
+lengths).
 
 Views
 -----
@@ -70,7 +71,8 @@ GDS, hand-off views and the whole sign-off under the release bars) and then
 run ``make handoff``. Once a level is routed, ``make views-part`` and ``make
 views-top`` rebuild its views alone.
 
-The GDS files of run 022 and release 1.0 have these SHA-256 sums:
+The GDS files of run 024 have these SHA-256 sums (run 022 and release 1.0:
+partition ``c55339b2...8938``, top ``36dc5a7b...53c6``):
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +80,9 @@ The GDS files of run 022 and release 1.0 have these SHA-256 sums:
    * - file
      - SHA-256
    * - ``idg_part.gds``
-     - ``c55339b2ad25178cc7bfe0427daf4a28c88ee4af686d4ea58d6fa59daed78938``
+     - ``0e929fb6611ac0ffbe619ec3e2fc1378bd0e0701687eb2889d48f6b2f8522cdb``
    * - ``idg_top.gds``
-     - ``36dc5a7b7cb5a2c8bee2d85b2bf972eb67debbd621b2b77f07c6e3a6959f53c6``
+     - ``444ffd5ca5834c4342a81c576bfeca48241d16b74f613014cb6908dd73b3542d``
 
 Pins
 ----
@@ -159,26 +161,26 @@ come from the clock trunk report on extracted wires at SS.
      - 937 ps
      - 1,111 ps
    * - insertion at SS, every register and macro pin
-     - 444.6 to 528.9 ps, mean 483.5 ps (run 022)
-     - 215.4 to 239.4 ps, mean 226.4 ps (run 022)
+     - 468.2 to 542.7 ps, mean 501.9 ps (run 024)
+     - 245.2 to 260.9 ps, mean 250.8 ps (run 024)
    * - insertion at SS, banks
-     - from 444.6 ps, 25 ps ahead of the top registers' mean by design (run 022)
+     - 25 ps ahead of the top registers' mean by design; 465.7 to 486.9 ps at SS on the ECO stage's own extraction (run 024)
      -
    * - insertion at SS, partition clock pins
-     - 287.2 to 304.2 ps (run 019, same tree in run 022)
+     - 276.8 to 312.8 ps (run 024)
      -
    * - skew at SS, registers
-     - 66.0 ps (run 022)
-     - 24.0 ps (run 022)
+     - 65.7 ps (run 024)
+     - 15.8 ps (run 024)
    * - skew at SS, every register and macro pin
-     - 84.3 ps (run 022)
-     - 24.0 ps (run 022)
+     - 74.5 ps (run 024)
+     - 15.8 ps (run 024)
    * - insertion at FF
-     - 291.4 to 342.4 ps, mean 313.8 ps (run 022)
-     - 129.0 to 150.4 ps, mean 137.0 ps (run 022)
+     - 293.7 to 351.0 ps, mean 321.0 ps (run 024)
+     - 145.3 to 165.9 ps, mean 153.9 ps (run 024)
    * - skew at FF, every pin
-     - 51.0 ps (run 022)
-     - 21.4 ps (run 022)
+     - 57.3 ps (run 024)
+     - 20.6 ps (run 024)
 
 The specification's limits are 595 ps of insertion and 100 ps of skew, flat
 at SS, and both are met. The banks are clocked 25 ps ahead of the top
@@ -423,17 +425,17 @@ chip, so the chip's own drop down to the M9 pins comes on top of it.
      - partition
      - top
    * - static drop, VDD
-     - 0.57% (run 019)
-     - 1.25% (run 022)
+     - 0.48% (run 024)
+     - 1.44% (run 024)
    * - static drop, VSS
-     - 0.63% (run 019)
-     - 1.08% (run 022)
+     - 0.96% (run 024)
+     - 1.20% (run 024)
    * - share of the limit
      - 1.0%
      - 2.0%
    * - power at the workload's activity
-     - 43.05 mW (run 019)
-     - 356.7 mW, partitions included (run 022)
+     - 43.57 mW (run 024)
+     - 358.3 mW, partitions included (run 024)
    * - macro power assumed
      - 4.0 mW per 256x128 buffer, four in each partition (16 mW)
      - 7.0 mW per 256x256 bank, 16 banks (112 mW)
@@ -483,8 +485,8 @@ that rest on them are estimates:
 Open items
 ----------
 
-The pending list (``signoff/pending``) holds the two misses of the project's
-own checks, each with its figure and cause:
+The pending list (``signoff/pending``) holds the one miss of the project's
+own checks, with its figure and cause:
 
 .. list-table::
    :header-rows: 1
@@ -493,13 +495,9 @@ own checks, each with its figure and cause:
      - figure
      - limit
    * - outline of the top
-     - 520.99 x 347.49 um at 1.499:1 (run 022); three floorplan attempts
+     - 520.99 x 347.49 um at 1.499:1 (run 024); three floorplan attempts
        missed (run 021)
      - 1.60:1 +/- 0.03 within 181,100 um2
-   * - order and pitch of the top's south pins
-     - ``tin_`` and ``tout_`` overlap across the centre, pitch mostly
-       0.096 um (hand-off pin check)
-     - the specification's floorplan plan, 0.480 um
 
 Take every pin's position from the LEF, which matches the layout.
 
@@ -511,8 +509,9 @@ following.
 * ``tin_ready`` and ``tout_valid`` are cleared straight from the
   ``rst_noc_n`` pin. Their release is safe because their inputs stay low
   until the NoC synchronizer releases, which the top bench checks.
-* Hold at FF has little in hand, +9.7 ps in the partition (run 016) and
-  +3.1 ps at the top (run 022), the latter on the write data into
-  ``u_bank10``.
+* Hold at FF has little in hand, +9.8 ps in the partition and +8.1 ps at
+  the top (run 024), the latter on a scan link into ``u_tin_port``.
+* The partition's static VSS drop is 0.96% against its 1.0% share
+  (run 024).
 * Crosstalk is not analysed, at sign-off or in flat timing.
 

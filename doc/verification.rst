@@ -519,6 +519,16 @@ The partition alone was run on the folder of its whole sign-off pass (run
 
 The latest pin is a transpose buffer's clock (``u_tbuf1.u_macro/clk``).
 
+On the sign-off folders of run 024 (both levels rebuilt with the pins as
+planned, commit aff398d), ``make flat-timing`` passes every row in both
+modes at both corners: functional setup +24.8 ps at SS, hold +8.1 ps at FF
+in both modes, inside the partitions +46.9 ps setup at SS and +9.8 ps hold
+at FF. ``clk_core`` arrives from 468.2 to 542.7 ps with derates (293.7 to
+351.0 ps at FF) and spreads 74.5 ps over every register and macro pin and
+65.7 ps over the registers; ``clk_noc`` spreads 15.8 ps. ``make checks``
+passes both scan shift simulations and all four four-state checks, and the
+top's target check fails only on its outline and aspect.
+
 On the sign-off folders of run 019 (both levels rebuilt to the same layouts
 and signed off under the release bars), ``make flat-timing`` and ``make
 checks`` gave the same figures as on run 017's, below: every flat row passes,
@@ -804,11 +814,11 @@ on M8.
 Last results
 ~~~~~~~~~~~~
 
-These come from the full build of commit 0ffb3eb, copied into a work tree's
-build folder and packed with ``make handoff``. Both cell reports pass, the
-partition's with 25,903 standard cells (7.2% SLVT) and the top's with 99,788
-(23.8% SLVT), and ``make handoff-check`` passes with the figures below. The last column reads
-the same views with the SDC that the layout's views stage wrote instead.
+These come from run 024 (commit aff398d), packed with ``make handoff`` from
+the clean tree after its sign-off. ``make handoff-check`` passes with the
+first two columns below. The last column comes from the full build of commit
+0ffb3eb, whose views were also read with the SDC that the layout's views
+stage wrote; that comparison was not repeated on run 024.
 
 .. list-table::
    :header-rows: 1
@@ -817,29 +827,36 @@ the same views with the SDC that the layout's views stage wrote instead.
      - mode
      - setup at SS (ps)
      - hold at FF (ps)
-     - setup at SS, layout's SDC (ps)
+     - setup at SS, layout's SDC (ps), commit 0ffb3eb
    * - ``idg_part``
      - func
-     - 19.81
-     - 9.94
+     - 7.66
+     - 10.38
      - 20.84
    * - ``idg_part``
      - shift
-     - 5,562.46
-     - 15.64
+     - 5,553.59
+     - 12.10
      - 9,143.43
    * - ``idg_top``
      - func
-     - 10.77
-     - 7.23
+     - 23.57
+     - 10.37
      - 10.77
    * - ``idg_top``
      - shift
-     - 340.37
-     - 8.09
+     - 667.40
+     - 10.38
      - 340.37
 
-Hold reads the same with either SDC. The partition's functional setup moves
+At commit 0ffb3eb both cell reports passed, the partition's with 25,903
+standard cells (7.2% SLVT) and the top's with 99,788 (23.8% SLVT), and the
+hand-off SDC read 19.81 ps of partition setup where the layout's SDC read
+20.84 ps. In run 024 the hand-off SDC reads the partition's functional setup
+at +7.66 ps, where the sign-off reads +14.1 ps; the two were not compared
+path by path.
+
+At commit 0ffb3eb hold read the same with either SDC, and the partition's functional setup moved
 by 1.0 ps, because the layout picks its reference pin at SS alone. In the
 shift mode the layout's SDC names the functional mode's reference pin, a
 register behind the clock gate of ``u_fft.u_stage1``, and the timer finds no
@@ -858,37 +875,19 @@ The parasitics leave 25 drivers of the partition and 161 of the top
 unannotated, and none of them has a load. In the partition all 25 are full
 adders' ``CON`` outputs on nets with nothing else on them. In the top 17 are
 such outputs, 80 are ``CON`` outputs left open and 64 are the partitions'
-``upd_seq`` outputs, which the top does not use.
+``upd_seq`` outputs, which the top does not use. These counts are from commit
+0ffb3eb. In run 024 the check reads 29 drivers of the partition and 220 of
+the top unannotated, none with a load, and their kinds were not sorted again.
 
-The pin check fails on the top. Every pin is on its planned edge and on M5,
-the supply pins are M9 straps, the three views agree, each ``sgN_`` group is
-straight above its partition's pins and both corner pins stand within 5.2 um
-of the southwest corner. The misses are these.
-
-.. list-table::
-   :header-rows: 1
-
-   * - rule
-     - planned
-     - built
-   * - ``tin_`` west of the centre (x = 260.5 um)
-     - all 259
-     - x = 198.5 to 270.7 um
-   * - ``tout_`` east of the centre
-     - all 259
-     - x = 241.9 to 282.3 um
-   * - ``clk_noc``, ``rst_noc_n`` between ``tin_`` and ``tout_``
-     - at the centre
-     - x = 233.5 and 240.5 um, among the ``tin_`` pins
-   * - ``scan_`` at the two ends
-     - all 258
-     - 98 west, 118 east, 42 among the tile pins
-   * - south pitch
-     - 0.480 um
-     - mostly 0.096 um, 0.048 um at the least
-   * - north pitch
-     - 0.288 um
-     - 0.384 um
+The pin check passes on the top of run 024 (commit aff398d): 778 south pins
+in one row from x = 74.0 to 447.0 um at 0.480 um, ``tin_`` from 135.9 to
+259.8 um, ``clk_noc`` and ``rst_noc_n`` at 260.3 and 260.7 um, ``tout_``
+from 261.2 to 385.1 um and 129 scan pins at each end, and 268 north pins at
+0.288 um straight above the partitions' stream pins. Up to run 023 the
+floorplan left the south pins' order and spacing to the pin placer, and the
+check failed on it: ``tin_`` (x 198.5 to 270.7 um) and ``tout_`` (241.9 to
+282.3 um) overlapped, ``clk_noc`` stood among the ``tin_`` pins, and the
+pitch was 0.096 um south and 0.384 um north.
 
 The partition's abstract was read as far as the top needs it. Its south pins
 stand on M3 (209) and M5 (185), where its pin table plans M5 alone.
@@ -971,11 +970,22 @@ figure that sign-off reads, and neither is covered by a check.
   stage's log prints each bank's arrival after the trim, and no check of
   ours bounds that distance.
 
-* Hold at FF has little in hand: in run 015 sign-off reads +5.7 ps and the
-  flat run +5.8 ps, on scan links in both modes; in run 017 both read
-  +7.9 ps, on the scan link from ``u_link0.head_address[16]`` to
-  ``u_tile.pending_ut4[6]``. In run 014 the flat run read
-  +0.4 ps in the shift mode where sign-off read +3.5 ps.
+* Hold at FF has little in hand: in run 024 sign-off and the flat run both
+  read +8.1 ps, on the scan link from ``u_tin_fifo.g_entry[5]`` into
+  ``u_tin_port.u_in_word``, after the ECO stage's margin
+  went from 3 to 10 ps; in run 022 both read +3.1 ps, into a bank's write
+  data; in run 017 +7.9 ps; in run 014 the flat run read +0.4 ps in the
+  shift mode where sign-off read +3.5 ps. The ECO stage's own extraction
+  read the run 022 bank path 4.3 ps better than the sign-off's.
+* Thin margins at the partition in run 024: the static VSS drop is 0.96%
+  against its 1.0% share (at the clock buffer of ``u_tbuf0``'s macro on the
+  top row), where run 022 read 0.63% with the same grid, and functional
+  setup is +14.1 ps (+22.5 ps in run 022). The cause of the drop's rise was
+  not looked into.
+* The top's clock sink guard in the global route and ECO stages was raised
+  from 80 to 100 um in run 024, because a link slot's clock gate stood
+  87.7 um from its leaf buffer. It now passes sinks up to 100 um; the clock
+  slew at their pins is left to the sign-off's slew check.
 
 The next were found by the hand-off load test and pin check
 (``make handoff-check``, ``make handoff-pins``) and are not mended.
@@ -994,14 +1004,7 @@ The next were found by the hand-off load test and pin check
   gets no rising edge in the shift mode, so the open timer leaves every
   partition port untimed with it (setup reads 9,143 ps). The hand-off SDC
   names another pin and times the ports.
-* The top's south edge is not laid out as the specification's floorplan
-  plans: the ``tin_`` pins (x 198.5 to 270.7 um) and ``tout_`` pins (241.9 to
-  282.3 um) overlap across the centre, ``clk_noc`` and ``rst_noc_n`` stand
-  among the ``tin_`` pins, 42 scan pins sit between the tile groups, and the
-  pitch is mostly 0.096 um against the planned 0.480 um (north 0.384 um
-  against 0.288 um). The floorplan holds these pins to the south edge only
-  and leaves their order to the pin placer. ``make handoff-pins`` fails on
-  it (``signoff/pending``). Every pin is on its planned side and layer, and
-  ``clk_core`` is 4.14 um from the southwest corner.
 * The partition's south pins are on M3 (209) and M5 (185), where the
-  specification plans M5 alone.
+  specification plans M5 alone, and keep out of the middle 90 um of the
+  edge, where it plans one centred span (see its Partition pins). No check
+  holds the partition's pins to that table.

@@ -32,3 +32,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 022-bank-trim-signoff,2026-12-24,idg_top,SIGNOFF PASS (recorded),18.8,0,3.1,none short at global route,0,14806,e8f94ef,bank clock trim in the ECO stage; flat skew over every pin 84.3 ps; hold buffers 9.24%
 023-release-1.0,2026-12-24,idg_part,SIGNOFF PASS (release),22.5,0,9.7,0,0,4188,015ef55,release 1.0 from a clean clone and an empty folder; equal byte for byte to run 022
 023-release-1.0,2026-12-24,idg_top,SIGNOFF PASS (release),18.8,0,3.1,none short at global route,0,14806,015ef55,release 1.0; scan shift failed on the new bank model rule and passes with 25ebfb4; pin plan check fails
+024-planned-pins,2026-12-24,idg_top,top_global_route (stopped by the clock sink guard),-26.6,-93.4,10.3,none short at global route,not measured,14664,cad8cc9,a link slot's clock gate stood 87.7 um from its leaf buffer against the guard's 80 um; guard set to 100 um in 51a4c18
+024-planned-pins,2026-12-24,idg_part,SIGNOFF PASS (recorded),14.1,0,9.8,0,0,4255,aff398d,stream pins at the planned 0.288 um; rebuilt from an empty folder
+024-planned-pins,2026-12-24,idg_top,SIGNOFF PASS (recorded),27.7,0,8.1,none short at global route,0,14707,aff398d,south pin row as planned; ECO hold margin 10 ps; flat skew over every pin 74.5 ps; hold buffers 7.52%; pin check passes

@@ -2,31 +2,31 @@ name,figure,value
 idg_part,bench_measure_end_ns,33669
 idg_part,bench_measure_start_ns,10617
 idg_part,bench_subgrid_cycles,8192
-idg_part,cell_area_um2,4187.54
+idg_part,cell_area_um2,4255.16
 idg_part,core_area_um2,14008
 idg_part,die_area_um2,14072.8
 idg_part,excepted_endpoints,0
 idg_part,exceptions,4
-idg_part,hold_slack_ns,0.009716
+idg_part,hold_slack_ns,0.00983
 idg_part,period_ns,0.937
-idg_part,power_mw,43.0457
-idg_part,setup_slack_ns,0.022475
+idg_part,power_mw,43.5727
+idg_part,setup_slack_ns,0.014134
 idg_part,synth_cells,21124
 idg_part,timed_endpoints,25740
-idg_part,wire_length_um,153100
+idg_part,wire_length_um,152912
 idg_top,bench_subgrid_interval,1970
 idg_top,bench_subgrid_interval_max,3215
 idg_top,bench_tout_words_per_cycle,0.843
-idg_top,cell_area_um2,14806
+idg_top,cell_area_um2,14707.3
 idg_top,core_area_um2,177306
 idg_top,die_area_um2,181040
 idg_top,excepted_endpoints,13582
 idg_top,exceptions,18
-idg_top,hold_slack_ns,0.003075
+idg_top,hold_slack_ns,0.008081
 idg_top,max_delays_ns,4.9
 idg_top,period_ns,0.937
-idg_top,power_mw,356.723
-idg_top,setup_slack_ns,0.01879
+idg_top,power_mw,358.3
+idg_top,setup_slack_ns,0.027738
 idg_top,synth_cells,38061
 idg_top,timed_endpoints,74054
-idg_top,wire_length_um,2.00925e+06
+idg_top,wire_length_um,2.01072e+06

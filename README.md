@@ -12,7 +12,7 @@ functional and a scan shift mode.
 
 ![Routed top with its four partitions](doc/images/idg_top_small.png)
 
-The routed top of run 022, with the four partitions along the north edge and
+The routed top of run 024, with the four partitions along the north edge and
 the sixteen banks in two rows below them. `make picture-small` scales this
 copy from the full picture.
 
@@ -27,60 +27,62 @@ model check* and *Gianyar-IDG checks outside sign-off*. Run records are in
 ## Targets and results
 
 Each figure comes from the run named in the last column, built or checked at
-the commit given there. Run 022 rebuilt both levels from an empty build
-folder with the banks' clock trim and signed both off; release 1.0 (run 023)
-rebuilt the same layouts byte for byte. Paths and power that touch the SRAMs
-rest on their typical-only timing views and are estimates. Clock insertion
-and skew are flat, from the port to every sink with the partitions' insides
+the commit given there. Run 024 rebuilt both levels from an empty build
+folder with the pins as planned and signed both off; release 1.0 (run 023)
+is the layout of run 022. Paths and power that touch the SRAMs rest on
+their typical-only timing views and are estimates. Clock insertion and skew
+are flat, from the port to every sink with the partitions' insides
 included, at SS with derates unless FF is named.
 
 | target | limit | idg_part | idg_top | status | run, commit |
 |---|---|---|---|---|---|
-| `clk_core` setup (SS, 5% OCV, 30 ps) | >= 0 | +22.5 ps | +18.8 ps | met | 022, e8f94ef |
-| hold (SS and FF, 8 ps) | >= 0 | +9.7 ps | +3.1 ps (FF, into a bank) | met | 022, e8f94ef |
-| scan shift at 100 MHz, setup and hold | >= 0 | met | met | met | 022, e8f94ef |
-| `clk_core` insertion | <= 595 ps | 178.8 to 223.5 ps alone | 444.6 to 528.9 ps (FF 291.4 to 342.4 ps) | met | 015, 73e1504 (partition); 022, e8f94ef (top) |
-| `clk_core` skew over registers | <= 100 ps | 44.7 ps alone | 66.0 ps | met | 015, 73e1504 (partition); 022, e8f94ef (top) |
-| `clk_core` skew over every register and macro pin | <= 100 ps | | 84.3 ps (FF 51.0 ps) | met | 022, e8f94ef |
-| `clk_noc` insertion | reported | | 215.4 to 239.4 ps (FF 129.0 to 150.4 ps) | reported | 022, e8f94ef |
-| `clk_noc` skew | <= 100 ps | | 24.0 ps (FF 21.4 ps) | met | 022, e8f94ef |
-| clock slew at register pins (TT) | <= 60 ps | 57.2 ps | 38.0 ps | met | 022, e8f94ef |
-| data slew (SS) | <= 320 ps | 265.5 ps | 292.4 ps | met | 022, e8f94ef |
-| static IR drop, VDD and VSS | 1.0% / 2.0% | 0.57%, 0.63% | 1.25%, 1.08% | met | 022, e8f94ef |
-| outline | 120.00 x 117.18 um / 1.60:1 +/- 0.03 within 181,100 um2 | 120.10 x 117.18 um | 520.99 x 347.49 um at 1.499:1, 181,040 um2 | top open (three attempts, run 021) | 016, 2a824bd; 022, e8f94ef |
+| `clk_core` setup (SS, 5% OCV, 30 ps) | >= 0 | +14.1 ps | +27.7 ps | met | 024, aff398d |
+| hold (SS and FF, 8 ps) | >= 0 | +9.8 ps | +8.1 ps (FF, a scan link) | met | 024, aff398d |
+| scan shift at 100 MHz, setup and hold | >= 0 | met | met | met | 024, aff398d |
+| `clk_core` insertion | <= 595 ps | 178.8 to 223.5 ps alone | 468.2 to 542.7 ps (FF 293.7 to 351.0 ps) | met | 015, 73e1504 (partition); 024, aff398d (top) |
+| `clk_core` skew over registers | <= 100 ps | 44.7 ps alone | 65.7 ps | met | 015, 73e1504 (partition); 024, aff398d (top) |
+| `clk_core` skew over every register and macro pin | <= 100 ps | | 74.5 ps (FF 57.3 ps) | met | 024, aff398d |
+| `clk_noc` insertion | reported | | 245.2 to 260.9 ps (FF 145.3 to 165.9 ps) | reported | 024, aff398d |
+| `clk_noc` skew | <= 100 ps | | 15.8 ps (FF 20.6 ps) | met | 024, aff398d |
+| clock slew at register pins (TT) | <= 60 ps | 31.2 ps | 46.2 ps | met | 024, aff398d |
+| data slew (SS) | <= 320 ps | 252.9 ps | 297.5 ps | met | 024, aff398d |
+| static IR drop, VDD and VSS | 1.0% / 2.0% | 0.48%, 0.96% | 1.44%, 1.20% | met | 024, aff398d |
+| outline | 120.00 x 117.18 um / 1.60:1 +/- 0.03 within 181,100 um2 | 120.10 x 117.18 um | 520.99 x 347.49 um at 1.499:1, 181,040 um2 | top open (three attempts, run 021) | 016, 2a824bd; 024, aff398d |
+| pins: sides, order and pitch | the specification's pin tables | stream pins at 0.288 um | south row at 0.480 um in planned order, north at 0.288 um | met (top checked by `make handoff-pins`) | 024, aff398d |
 | starting utilization | 53% | 53.9% | | met | 015, 73e1504 |
 | channels between partitions | <= 12 um | | 11.95 um | met | 017, 72b4e1f |
-| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7, M8 and M9 power only | met | 022, e8f94ef |
-| SLVT share of instances | <= 28% | 7.2% | 23.7% | met | 022, e8f94ef |
-| hold buffers | < 10% of cell area | 5.12% | 9.24% | met | 022, e8f94ef |
-| DRC (deck) and LVS | no class beyond a stock block's | clean | clean | met | 022, e8f94ef |
-| line and branch coverage | 90% | 99.8%, 98.5% | 98.4%, 95.7% | met | 022, e8f94ef |
-| mutants killed | 85%, control mutants 70% | 29 of 30, control 20 of 20 | 29 of 30, control 20 of 20 | met | 023, 015ef55 |
+| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7, M8 and M9 power only | met | 024, aff398d |
+| SLVT share of instances | <= 28% | 12.3% | 24.0% | met | 024, aff398d |
+| hold buffers | < 10% of cell area | 5.23% | 7.52% | met | 024, aff398d |
+| DRC (deck) and LVS | no class beyond a stock block's | clean | clean | met | 024, aff398d |
+| line and branch coverage | 90% | 99.8%, 98.5% | 98.4%, 95.7% | met | 024, aff398d |
+| mutants killed | 85%, control mutants 70% | 29 of 30, control 20 of 20 | 29 of 30, control 20 of 20 | met | 024, aff398d |
 | subgrid cycles (partition bench) | <= 8,192 | 8,192 | | met | 016, 2a824bd |
 | subgrid interval (top bench) | <= 2,048 | | 1,970 | met | 017, 72b4e1f |
 | TILE words per core cycle with LOAD | >= 0.759 | | 0.843 | met | 017, 72b4e1f |
-| cells | 26,000 / 17,000 planned | 21,124 synthesized, 25,903 routed | 38,061 synthesized, 100,027 routed | reported as is | 022, e8f94ef |
-| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | met | 022, e8f94ef |
+| cells | 26,000 / 17,000 planned | 21,124 synthesized, 26,017 routed | 38,061 synthesized, 98,607 routed | reported as is | 024, aff398d |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | met | 024, aff398d |
 | sign-off under the release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | met | 023, 015ef55 |
 
 ## Closed and open
 
-Release 1.0 is commit 25ebfb4 (tag `v1.0`), recorded in run 023. Both
-levels are signed off: the sign-off command gives SIGNOFF PASS at both in
-run 022 (commit e8f94ef) and under its release bars in run 023 (commit
-015ef55, the same layouts byte for byte). The RTL is frozen at commit ff17898, the last change to `rtl/` and
-`designs/`. The `clk_core` skew over every register and macro clock pin is
-84.3 ps against 100 ps, since the ECO stage trims each bank's clock on
-extracted wires (runs 021 and 022).
+Both levels are signed off on the layout of run 024 (commit aff398d): the
+sign-off command gives SIGNOFF PASS at both with `--record`, flat timing
+passes every row, and the pin check passes. Release 1.0 is commit 25ebfb4
+(tag `v1.0`), recorded in run 023, signed off under the release bars on the
+layout of run 022, whose south pins were not yet in their planned order; the
+release bars were not run on run 024's layout. The RTL is frozen at commit
+ff17898, the last change to `rtl/` and `designs/`. The `clk_core` skew over
+every register and macro clock pin is 74.5 ps against 100 ps, since the ECO
+stage trims each bank's clock on extracted wires (runs 021, 022 and 024).
 
-Two rows of our own checks stay open, each with its figure and cause in
-`signoff/pending`. The top's outline is 1.499:1 against 1.60:1; three
+One row of our own checks stays open, with its figure and cause in
+`signoff/pending`: the top's outline is 1.499:1 against 1.60:1. Three
 floorplan attempts missed (run 021), because the spine's buses need its
-height at any width that the area goal allows. The top's south pins are
-not in the order and pitch that the specification plans (`make
-handoff-pins`). Hold at FF has 3.1 ps in hand at a bank's write data. Weak
-points that no check covers are listed in *Gianyar-IDG checks outside
-sign-off*, section Known weaknesses.
+height at any width that the area goal allows. Thin margins: the partition's
+VSS drop is 0.96% against its 1.0% share, and its setup +14.1 ps. Weak points
+that no check covers are listed in *Gianyar-IDG checks outside sign-off*,
+section Known weaknesses.
 
 ## Building and testing
 
