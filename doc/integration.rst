@@ -14,9 +14,10 @@ specification*.
 These notes give what the chip needs from the block and what the block
 assumes of the chip. Each figure names the run that made it. Run 024 built
 both levels from an empty build folder with the pins as the specification
-plans them and gives SIGNOFF PASS at both; it is the layout to take.
-Release 1.0 (run 023) is run 022's layout, whose south pins stood in the
-pin placer's order, and has not been released again on run 024's. Figures
+plans them and gives SIGNOFF PASS at both; release 1.1 (run 025, tag
+``v1.1``) rebuilt it byte for byte and passed under the release bars. It is
+the layout to take. Release 1.0 (run 023) is run 022's layout, whose south
+pins stood in the pin placer's order. Figures
 from earlier runs stand where run 024 did not move them (the grid, the chain
 lengths).
 
@@ -71,7 +72,7 @@ GDS, hand-off views and the whole sign-off under the release bars) and then
 run ``make handoff``. Once a level is routed, ``make views-part`` and ``make
 views-top`` rebuild its views alone.
 
-The GDS files of run 024 have these SHA-256 sums (run 022 and release 1.0:
+The GDS files of run 024 and release 1.1 have these SHA-256 sums (run 022 and release 1.0:
 partition ``c55339b2...8938``, top ``36dc5a7b...53c6``):
 
 .. list-table::

@@ -179,4 +179,4 @@ changes, the ECO stage's margin or the pins, gave which share was not
 separated.
 
 GDS SHA-256: top ``444ffd5c...b3542d``, partition ``0e929fb6...522cdb``.
-Not run here: the release bars (``--release``) on this layout.
+Not run here: the release bars (``--release``) on this layout; run 025 ran them.

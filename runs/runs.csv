@@ -35,3 +35,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 024-planned-pins,2026-12-24,idg_top,top_global_route (stopped by the clock sink guard),-26.6,-93.4,10.3,none short at global route,not measured,14664,cad8cc9,a link slot's clock gate stood 87.7 um from its leaf buffer against the guard's 80 um; guard set to 100 um in 51a4c18
 024-planned-pins,2026-12-24,idg_part,SIGNOFF PASS (recorded),14.1,0,9.8,0,0,4255,aff398d,stream pins at the planned 0.288 um; rebuilt from an empty folder
 024-planned-pins,2026-12-24,idg_top,SIGNOFF PASS (recorded),27.7,0,8.1,none short at global route,0,14707,aff398d,south pin row as planned; ECO hold margin 10 ps; flat skew over every pin 74.5 ps; hold buffers 7.52%; pin check passes
+025-release-1.1,2026-12-25,idg_part,SIGNOFF PASS (release),14.1,0,9.8,0,0,4255,c26d458,release 1.1 from a clean clone and an empty folder; equal byte for byte to run 024
+025-release-1.1,2026-12-25,idg_top,SIGNOFF PASS (release),27.7,0,8.1,none short at global route,0,14707,c26d458,release 1.1; hand-off check and pin check pass; outline target open

@@ -28,8 +28,8 @@ model check* and *Gianyar-IDG checks outside sign-off*. Run records are in
 
 Each figure comes from the run named in the last column, built or checked at
 the commit given there. Run 024 rebuilt both levels from an empty build
-folder with the pins as planned and signed both off; release 1.0 (run 023)
-is the layout of run 022. Paths and power that touch the SRAMs rest on
+folder with the pins as planned and signed both off; release 1.1 (run 025)
+rebuilt it byte for byte. Paths and power that touch the SRAMs rest on
 their typical-only timing views and are estimates. Clock insertion and skew
 are flat, from the port to every sink with the partitions' insides
 included, at SS with derates unless FF is named.
@@ -62,16 +62,18 @@ included, at SS with derates unless FF is named.
 | TILE words per core cycle with LOAD | >= 0.759 | | 0.843 | met | 017, 72b4e1f |
 | cells | 26,000 / 17,000 planned | 21,124 synthesized, 26,017 routed | 38,061 synthesized, 98,607 routed | reported as is | 024, aff398d |
 | sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | met | 024, aff398d |
-| sign-off under the release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | met | 023, 015ef55 |
+| sign-off under the release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | met | 025, c26d458 |
 
 ## Closed and open
 
 Both levels are signed off on the layout of run 024 (commit aff398d): the
 sign-off command gives SIGNOFF PASS at both with `--record`, flat timing
-passes every row, and the pin check passes. Release 1.0 is commit 25ebfb4
-(tag `v1.0`), recorded in run 023, signed off under the release bars on the
-layout of run 022, whose south pins were not yet in their planned order; the
-release bars were not run on run 024's layout. The RTL is frozen at commit
+passes every row, and the pin check passes. Release 1.1 (tag `v1.1`, run
+025) rebuilt that layout byte for byte from a clean clone of commit c26d458
+and passed the sign-off under its release bars at both levels, the hand-off
+load test and the pin check. Release 1.0 (tag `v1.0`, run 023) is the
+earlier layout of run 022, whose south pins were not in their planned order.
+The RTL is frozen at commit
 ff17898, the last change to `rtl/` and `designs/`. The `clk_core` skew over
 every register and macro clock pin is 74.5 ps against 100 ps, since the ECO
 stage trims each bank's clock on extracted wires (runs 021, 022 and 024).
