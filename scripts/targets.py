@@ -29,7 +29,7 @@ TARGETS = {
     "idg_top": {
         "macros": ["fakeram7_256x256", "idg_part"],
         "macro_lefs": ["$PLATFORM/lef/fakeram7_256x256.lef", "build/idg_part/idg_part.lef"],
-        "die_um": (516.00, 322.00),
+        "die_um": (536.11, 336.96),
         "aspect": 1.60,
         "partition_channel_um": 12.0,
         "ir_drop_pct": 2.0,

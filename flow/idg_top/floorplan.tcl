@@ -48,11 +48,14 @@ set bank_width [microns [$bank_db getWidth]]
 set bank_height [microns [$bank_db getHeight]]
 
 # Outline
-# The width is the four partitions and the three channels between them. The
-# height stacks the north strip, a partition, the upper bank row, the spine,
+# The width is the four partitions, the three channels between them and the
+# extra width of the settings, which brings the outline to 1.6:1 inside the
+# die-area goal (run 026). The partition row centres on the core, and the
+# bank groups spread evenly over it, so that each corridor between two bank
+# groups gains a quarter of the extra width. The height stacks the north strip, a partition, the upper bank row, the spine,
 # the lower bank row and the south strip, with the halos between them.
 set slot_width [expr {$partition_width + $partition_channel}]
-set core_width [snap_up [expr {4 * $partition_width + 3 * $partition_channel}] [expr {8 * $site_width}]]
+set core_width [snap_up [expr {4 * $partition_width + 3 * $partition_channel + $core_extra_width}] [expr {8 * $site_width}]]
 set core_height [snap_up [expr {$north_height + 2 * $partition_halo + $partition_height + $macro_halo_y + 2 * $bank_height \
   + 2 * $macro_halo_y + $spine_height + $macro_halo_y + $south_height}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -78,7 +81,7 @@ source $platform/openRoad/make_tracks.tcl
 # tracks by 12 and 24 nm. Each origin is snapped down from the one before,
 # so that no channel grows past 12 um.
 set partition_y [snap_down [expr {$core_ury - $north_height - $partition_halo - $partition_height}] $m6_pitch]
-set x [snap_down $core_llx $partition_x_grid]
+set x [snap_down [expr {$core_llx + ($core_width - 4 * $partition_width - 3 * $partition_channel) / 2}] $partition_x_grid]
 for {set index 0} {$index < 4} {incr index} {
   set inst [dict get $partitions $index]
   if {$index > 0} {
@@ -100,8 +103,8 @@ set spine_bottom [expr {$lower_y + $bank_height + $macro_halo_y}]
 set spine_top [expr {$upper_y - $macro_halo_y}]
 set channels {}
 for {set group 0} {$group < 4} {incr group} {
-  set partition_x [microns [[[dict get $partitions $group] getBBox] xMin]]
-  set channel_x [snap_down [expr {$partition_x + ($partition_width - $bank_channel) / 2}] $m5_pitch]
+  set group_middle [expr {$core_llx + ($group + 0.5) * $core_width / 4}]
+  set channel_x [snap_down [expr {$group_middle - $bank_channel / 2}] $m5_pitch]
   set west_x [expr {$channel_x - $bank_width}]
   set east_x [expr {$channel_x + $bank_channel}]
   foreach {offset y} [list 0 $upper_y 2 $lower_y] {

@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The VDD and VSS straps stand half a pitch apart (56 M5 tracks), so that
+# the stacks down to the rails of the two nets fall in different columns
+# and each column of stacks blocks the M4 tracks beside one net's rails only.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.568 -pitch 5.4 -offset 0.3
 # The M8 pairs are set so that one pair runs over the last rows below the
 # partitions. The partitions' grid cuts an M8 strap that comes within about
 # 2 um of a partition outside the channels (seen with straps ending 1.8 um

@@ -11,11 +11,17 @@ set partition_master idg_part
 set partition_channel 12.0
 set bank_master fakeram7_256x256
 set bank_channel 20.0
+# Width beyond the partition row, which centres on the core. The bank groups
+# spread evenly over the core, so the corridors between them widen and take
+# logic out of the spine (run 021, attempt 3a; run 026).
+set core_extra_width 15.0
 set spine_density 0.45
 # The spine is sized for the horizontal buses that meet in it (crossbar
-# levels, queue heads, write data), not for its cells. At 16.2 um global
-# routing overflowed by 24,000 tracks, at 32.4 um by 3,800.
-set spine_height 32.4
+# levels, queue heads, write data), not for its cells. On the partition row's
+# width, global routing overflowed by 24,000 tracks at 16.2 um and by 3,800 at
+# 32.4 um (run 004). With the wider core the corridors take part of the
+# spine's logic, and 21.87 um gives 1.591:1 (run 026).
+set spine_height 21.87
 set south_height 12.15
 # Rows between the north edge and the partitions hold the top's buffers on
 # the subgrid streams, and the delay cells that hold repair adds there.
