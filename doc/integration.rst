@@ -2,7 +2,7 @@ Gianyar-IDG integration notes
 =============================
 
 Gianyar-IDG is placed in the chip as one hard block, ``idg_top``, of
-520.992 x 347.490 um. It contains four copies of the hardened FFT partition
+536.112 x 336.960 um. It contains four copies of the hardened FFT partition
 ``idg_part`` along its north edge and sixteen 256x256 SRAM banks below them.
 Subgrid streams come in on the north edge, the tile port and everything else
 use the south edge, and the supply comes in on M9. The block runs on two
@@ -12,14 +12,14 @@ defined in *Gianyar-IDG interface*, and the plan behind it in *Gianyar-IDG
 specification*.
 
 These notes give what the chip needs from the block and what the block
-assumes of the chip. Each figure names the run that made it. Run 024 built
-both levels from an empty build folder with the pins as the specification
-plans them and gives SIGNOFF PASS at both; release 1.1 (run 025, tag
-``v1.1``) rebuilt it byte for byte and passed under the release bars. It is
-the layout to take. Release 1.0 (run 023) is run 022's layout, whose south
-pins stood in the pin placer's order. Figures
-from earlier runs stand where run 024 did not move them (the grid, the chain
-lengths).
+assumes of the chip. Each figure names the run that made it. Run 026 built
+both levels from an empty build folder on the top's outline of 1.591:1 and
+gives SIGNOFF PASS at both; it is the layout to take (see the README for its
+release). The partition is the same, byte for byte, as in run 024. Release
+1.1 (run 025, tag ``v1.1``) is run 024's top of 520.992 x 347.490 um, and
+release 1.0 (run 023) run 022's, whose south pins stood in the pin placer's
+order. Figures from earlier runs stand where run 026 did not move them (the
+chain lengths).
 
 Views
 -----
@@ -72,7 +72,8 @@ GDS, hand-off views and the whole sign-off under the release bars) and then
 run ``make handoff``. Once a level is routed, ``make views-part`` and ``make
 views-top`` rebuild its views alone.
 
-The GDS files of run 024 and release 1.1 have these SHA-256 sums (run 022 and release 1.0:
+The GDS files of run 026 have these SHA-256 sums (run 024 and release 1.1:
+the same partition, top ``444ffd5c...542d``; run 022 and release 1.0:
 partition ``c55339b2...8938``, top ``36dc5a7b...53c6``):
 
 .. list-table::
@@ -83,7 +84,7 @@ partition ``c55339b2...8938``, top ``36dc5a7b...53c6``):
    * - ``idg_part.gds``
      - ``0e929fb6611ac0ffbe619ec3e2fc1378bd0e0701687eb2889d48f6b2f8522cdb``
    * - ``idg_top.gds``
-     - ``444ffd5ca5834c4342a81c576bfeca48241d16b74f613014cb6908dd73b3542d``
+     - ``a10aee4dfcebc3dd6f9c86a40870aa68694324feffb9f179155b32545fe867c4``
 
 Pins
 ----
@@ -116,8 +117,8 @@ edges. The exact shapes are in the LEF.
        ``tout_data[0]`` to ``[255]``, the scan pairs of the chains in the
        east half and ``scan_mode``
      - 778
-     - one row on M5 at 0.480 um pitch, x = 74.0 to 447.0 um, with
-       ``clk_noc`` at 260.3 um and ``rst_noc_n`` at 260.7 um; each chain's
+     - one row on M5 at 0.480 um pitch, x = 81.6 to 454.5 um, with
+       ``clk_noc`` at 267.8 um and ``rst_noc_n`` at 268.3 um; each chain's
        ``scan_in`` and ``scan_out`` stand side by side, ordered by the
        chain's position in the die
    * - east, west
@@ -157,31 +158,31 @@ come from the clock trunk report on extracted wires at SS.
      - ``clk_noc``
    * - pin
      - south edge, M5, 4.1 um from the southwest corner
-     - south edge, M5, at the centre, x = 260.3 um
+     - south edge, M5, at the centre, x = 267.8 um
    * - period, functional
      - 937 ps
      - 1,111 ps
    * - insertion at SS, every register and macro pin
-     - 468.2 to 542.7 ps, mean 501.9 ps (run 024)
-     - 245.2 to 260.9 ps, mean 250.8 ps (run 024)
+     - 479.1 to 553.9 ps, mean 508.1 ps (run 026)
+     - 222.4 to 235.2 ps, mean 227.4 ps (run 026)
    * - insertion at SS, banks
-     - 25 ps ahead of the top registers' mean by design; 465.7 to 486.9 ps at SS on the ECO stage's own extraction (run 024)
+     - 25 ps ahead of the top registers' mean by design; 468.5 to 488.4 ps at SS on the ECO stage's own extraction (run 026)
      -
    * - insertion at SS, partition clock pins
-     - 276.8 to 312.8 ps (run 024)
+     - 301.1 to 330.3 ps (run 026)
      -
    * - skew at SS, registers
-     - 65.7 ps (run 024)
-     - 15.8 ps (run 024)
+     - 56.0 ps (run 026)
+     - 12.8 ps (run 026)
    * - skew at SS, every register and macro pin
-     - 74.5 ps (run 024)
-     - 15.8 ps (run 024)
+     - 74.7 ps (run 026)
+     - 12.8 ps (run 026)
    * - insertion at FF
-     - 293.7 to 351.0 ps, mean 321.0 ps (run 024)
-     - 145.3 to 165.9 ps, mean 153.9 ps (run 024)
+     - 310.1 to 360.6 ps, mean 326.4 ps (run 026)
+     - 131.9 to 151.3 ps, mean 140.5 ps (run 026)
    * - skew at FF, every pin
-     - 57.3 ps (run 024)
-     - 20.6 ps (run 024)
+     - 50.5 ps (run 026)
+     - 19.5 ps (run 026)
 
 The specification's limits are 595 ps of insertion and 100 ps of skew, flat
 at SS, and both are met. The banks are clocked 25 ps ahead of the top
@@ -402,7 +403,8 @@ there. The grid inside the top is as follows.
      - mesh under M9
    * - M5
      - vertical
-     - 0.12 um wide at 5.4 um pitch per net
+     - 0.12 um wide at 5.4 um pitch per net, the VDD and VSS straps half a
+       pitch (2.688 um) apart (run 026; 0.192 um apart before)
      - the top's own cells, and onto the banks' M4 supply bars
    * - M1, M2
      - horizontal
@@ -426,22 +428,22 @@ chip, so the chip's own drop down to the M9 pins comes on top of it.
      - partition
      - top
    * - static drop, VDD
-     - 0.48% (run 024)
-     - 1.44% (run 024)
+     - 0.48% (run 026)
+     - 1.11% (run 026)
    * - static drop, VSS
-     - 0.96% (run 024)
-     - 1.20% (run 024)
+     - 0.96% (run 026)
+     - 1.08% (run 026)
    * - share of the limit
      - 1.0%
      - 2.0%
    * - power at the workload's activity
-     - 43.57 mW (run 024)
-     - 358.3 mW, partitions included (run 024)
+     - 43.57 mW (run 026)
+     - 359.4 mW, partitions included (run 026)
    * - macro power assumed
      - 4.0 mW per 256x128 buffer, four in each partition (16 mW)
      - 7.0 mW per 256x256 bank, 16 banks (112 mW)
 
-Adding the worst drop of each level gives at most 1.83% on VDD and 1.69% on
+Adding the worst drop of each level gives at most 1.59% on VDD and 2.04% on
 VSS for the two together, against the 3%.
 
 Routing layers and blockages
@@ -486,19 +488,9 @@ that rest on them are estimates:
 Open items
 ----------
 
-The pending list (``signoff/pending``) holds the one miss of the project's
-own checks, with its figure and cause:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - limit
-   * - outline of the top
-     - 520.99 x 347.49 um at 1.499:1 (run 024); three floorplan attempts
-       missed (run 021)
-     - 1.60:1 +/- 0.03 within 181,100 um2
+The pending list (``signoff/pending``) is empty: the top's outline, its
+last row, is met from run 026 on (536.11 x 336.96 um, 1.591:1, 180,648 um2
+within the 181,100 um2 goal).
 
 Take every pin's position from the LEF, which matches the layout.
 
@@ -510,9 +502,10 @@ following.
 * ``tin_ready`` and ``tout_valid`` are cleared straight from the
   ``rst_noc_n`` pin. Their release is safe because their inputs stay low
   until the NoC synchronizer releases, which the top bench checks.
-* Hold at FF has little in hand, +9.8 ps in the partition and +8.1 ps at
-  the top (run 024), the latter on a scan link into ``u_tin_port``.
+* Hold at FF has little in hand, +9.8 ps in the partition and +8.5 ps at
+  the top (run 026), the latter on a scan link between two ``u_tin_fifo``
+  entries.
 * The partition's static VSS drop is 0.96% against its 1.0% share
-  (run 024).
+  (run 026, as in run 024).
 * Crosstalk is not analysed, at sign-off or in flat timing.
 

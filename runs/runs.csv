@@ -37,3 +37,10 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 024-planned-pins,2026-12-24,idg_top,SIGNOFF PASS (recorded),27.7,0,8.1,none short at global route,0,14707,aff398d,south pin row as planned; ECO hold margin 10 ps; flat skew over every pin 74.5 ps; hold buffers 7.52%; pin check passes
 025-release-1.1,2026-12-25,idg_part,SIGNOFF PASS (release),14.1,0,9.8,0,0,4255,c26d458,release 1.1 from a clean clone and an empty folder; equal byte for byte to run 024
 025-release-1.1,2026-12-25,idg_top,SIGNOFF PASS (release),27.7,0,8.1,none short at global route,0,14707,c26d458,release 1.1; hand-off check and pin check pass; outline target open
+026-outline-trial-a,2026-12-25,idg_top,trial global route,-407.4,-5949,not measured,60 tracks (none short),not measured,not recorded,0b2afbb (build of its own),run 024's floorplan with the current scripts; placed -51.5 ps
+026-outline-trial-b,2026-12-25,idg_top,trial global route,-223.1,-8398,not measured,60 tracks (none short),not measured,not recorded,uncommitted on 0b2afbb,run 024's floorplan with the M5 straps staggered; placed -84.6 ps
+026-outline-trial-c,2026-12-25,idg_top,trial global route,-262.1,-30368,not measured,34 tracks (none short),not measured,not recorded,uncommitted on 0b2afbb,run 021's 3b (1.572:1) with the straps staggered; placed -264.5 ps
+026-outline-trial-d,2026-12-25,idg_top,top_finish,10.7,0,10.2,1 track at the trial route; none short at global route,0,14589,uncommitted on 0b2afbb (the settings of d0cfa24),run 021's 3a (1.591:1) with the straps staggered; placed -26.5 ps; global route stage -15.6 ps
+026-outline-trial-e,2026-12-25,idg_top,trial global route,-300.2,-13381,not measured,1 track (none short),not measured,not recorded,uncommitted on 0b2afbb,trial d's placement with 1892 long nets held to M6-M7; map unchanged
+026-outline,2026-12-25,idg_part,SIGNOFF PASS (recorded),14.1,0,9.8,0,0,4255,d0cfa24,rebuilt from an empty folder; byte for byte run 024's partition
+026-outline,2026-12-25,idg_top,SIGNOFF PASS (recorded),10.2,0,8.5,none short at global route,0,14589,d0cfa24,die 536.11 x 336.96 um at 1.591:1; flat skew over every pin 74.7 ps; hold buffers 6.78%; targets pass

@@ -12,7 +12,7 @@ functional and a scan shift mode.
 
 ![Routed top with its four partitions](doc/images/idg_top_small.png)
 
-The routed top of run 024, with the four partitions along the north edge and
+The routed top of run 026, with the four partitions along the north edge and
 the sixteen banks in two rows below them. `make picture-small` scales this
 copy from the full picture.
 
@@ -27,64 +27,65 @@ model check* and *Gianyar-IDG checks outside sign-off*. Run records are in
 ## Targets and results
 
 Each figure comes from the run named in the last column, built or checked at
-the commit given there. Run 024 rebuilt both levels from an empty build
-folder with the pins as planned and signed both off; release 1.1 (run 025)
-rebuilt it byte for byte. Paths and power that touch the SRAMs rest on
+the commit given there. Run 026 rebuilt both levels from an empty build
+folder on the top's new outline of 1.591:1 and signed both off; its
+partition is the same, byte for byte, as run 024's. Paths and power that touch the SRAMs rest on
 their typical-only timing views and are estimates. Clock insertion and skew
 are flat, from the port to every sink with the partitions' insides
 included, at SS with derates unless FF is named.
 
 | target | limit | idg_part | idg_top | status | run, commit |
 |---|---|---|---|---|---|
-| `clk_core` setup (SS, 5% OCV, 30 ps) | >= 0 | +14.1 ps | +27.7 ps | met | 024, aff398d |
-| hold (SS and FF, 8 ps) | >= 0 | +9.8 ps | +8.1 ps (FF, a scan link) | met | 024, aff398d |
-| scan shift at 100 MHz, setup and hold | >= 0 | met | met | met | 024, aff398d |
-| `clk_core` insertion | <= 595 ps | 178.8 to 223.5 ps alone | 468.2 to 542.7 ps (FF 293.7 to 351.0 ps) | met | 015, 73e1504 (partition); 024, aff398d (top) |
-| `clk_core` skew over registers | <= 100 ps | 44.7 ps alone | 65.7 ps | met | 015, 73e1504 (partition); 024, aff398d (top) |
-| `clk_core` skew over every register and macro pin | <= 100 ps | | 74.5 ps (FF 57.3 ps) | met | 024, aff398d |
-| `clk_noc` insertion | reported | | 245.2 to 260.9 ps (FF 145.3 to 165.9 ps) | reported | 024, aff398d |
-| `clk_noc` skew | <= 100 ps | | 15.8 ps (FF 20.6 ps) | met | 024, aff398d |
-| clock slew at register pins (TT) | <= 60 ps | 31.2 ps | 46.2 ps | met | 024, aff398d |
-| data slew (SS) | <= 320 ps | 252.9 ps | 297.5 ps | met | 024, aff398d |
-| static IR drop, VDD and VSS | 1.0% / 2.0% | 0.48%, 0.96% | 1.44%, 1.20% | met | 024, aff398d |
-| outline | 120.00 x 117.18 um / 1.60:1 +/- 0.03 within 181,100 um2 | 120.10 x 117.18 um | 520.99 x 347.49 um at 1.499:1, 181,040 um2 | top open (three attempts, run 021) | 016, 2a824bd; 024, aff398d |
-| pins: sides, order and pitch | the specification's pin tables | stream pins at 0.288 um | south row at 0.480 um in planned order, north at 0.288 um | met (top checked by `make handoff-pins`) | 024, aff398d |
+| `clk_core` setup (SS, 5% OCV, 30 ps) | >= 0 | +14.1 ps | +10.2 ps | met | 026, d0cfa24 |
+| hold (SS and FF, 8 ps) | >= 0 | +9.8 ps | +8.5 ps (FF, a scan link) | met | 026, d0cfa24 |
+| scan shift at 100 MHz, setup and hold | >= 0 | met | met | met | 026, d0cfa24 |
+| `clk_core` insertion | <= 595 ps | 178.8 to 223.5 ps alone | 479.1 to 553.9 ps (FF 310.1 to 360.6 ps) | met | 015, 73e1504 (partition); 026, d0cfa24 (top) |
+| `clk_core` skew over registers | <= 100 ps | 44.7 ps alone | 56.0 ps | met | 015, 73e1504 (partition); 026, d0cfa24 (top) |
+| `clk_core` skew over every register and macro pin | <= 100 ps | | 74.7 ps (FF 50.5 ps) | met | 026, d0cfa24 |
+| `clk_noc` insertion | reported | | 222.4 to 235.2 ps (FF 131.9 to 151.3 ps) | reported | 026, d0cfa24 |
+| `clk_noc` skew | <= 100 ps | | 12.8 ps (FF 19.5 ps) | met | 026, d0cfa24 |
+| clock slew at register pins (TT) | <= 60 ps | 31.2 ps | 34.2 ps | met | 026, d0cfa24 |
+| data slew (SS) | <= 320 ps | 252.9 ps | 274.0 ps | met | 026, d0cfa24 |
+| static IR drop, VDD and VSS | 1.0% / 2.0% | 0.48%, 0.96% | 1.11%, 1.08% | met | 026, d0cfa24 |
+| outline | 120.00 x 117.18 um / 1.60:1 +/- 0.03 within 181,100 um2 | 120.10 x 117.18 um | 536.11 x 336.96 um at 1.591:1, 180,648 um2 | met | 016, 2a824bd; 026, d0cfa24 |
+| pins: sides, order and pitch | the specification's pin tables | stream pins at 0.288 um | south row at 0.480 um in planned order, north at 0.288 um | met (top checked by `make handoff-pins`) | 026, d0cfa24 |
 | starting utilization | 53% | 53.9% | | met | 015, 73e1504 |
-| channels between partitions | <= 12 um | | 11.95 um | met | 017, 72b4e1f |
-| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7, M8 and M9 power only | met | 024, aff398d |
-| SLVT share of instances | <= 28% | 12.3% | 24.0% | met | 024, aff398d |
-| hold buffers | < 10% of cell area | 5.23% | 7.52% | met | 024, aff398d |
-| DRC (deck) and LVS | no class beyond a stock block's | clean | clean | met | 024, aff398d |
-| line and branch coverage | 90% | 99.8%, 98.5% | 98.4%, 95.7% | met | 024, aff398d |
-| mutants killed | 85%, control mutants 70% | 29 of 30, control 20 of 20 | 29 of 30, control 20 of 20 | met | 024, aff398d |
+| channels between partitions | <= 12 um | | 11.95 um | met | 026, d0cfa24 |
+| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7, M8 and M9 power only | met | 026, d0cfa24 |
+| SLVT share of instances | <= 28% | 12.3% | 23.9% | met | 026, d0cfa24 |
+| hold buffers | < 10% of cell area | 5.23% | 6.78% | met | 026, d0cfa24 |
+| DRC (deck) and LVS | no class beyond a stock block's | clean | clean | met | 026, d0cfa24 |
+| line and branch coverage | 90% | 99.8%, 98.5% | 98.4%, 95.7% | met | 026, d0cfa24 |
+| mutants killed | 85%, control mutants 70% | 29 of 30, control 20 of 20 | 29 of 30, control 20 of 20 | met | 026, d0cfa24 |
 | subgrid cycles (partition bench) | <= 8,192 | 8,192 | | met | 016, 2a824bd |
 | subgrid interval (top bench) | <= 2,048 | | 1,970 | met | 017, 72b4e1f |
 | TILE words per core cycle with LOAD | >= 0.759 | | 0.843 | met | 017, 72b4e1f |
-| cells | 26,000 / 17,000 planned | 21,124 synthesized, 26,017 routed | 38,061 synthesized, 98,607 routed | reported as is | 024, aff398d |
-| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | met | 024, aff398d |
+| cells | 26,000 / 17,000 planned | 21,124 synthesized, 26,017 routed | 38,061 synthesized, 97,070 routed | reported as is | 026, d0cfa24 |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | met | 026, d0cfa24 |
 | sign-off under the release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | met | 025, c26d458 |
 
 ## Closed and open
 
-Both levels are signed off on the layout of run 024 (commit aff398d): the
-sign-off command gives SIGNOFF PASS at both with `--record`, flat timing
-passes every row, and the pin check passes. Release 1.1 (tag `v1.1`, run
-025) rebuilt that layout byte for byte from a clean clone of commit c26d458
-and passed the sign-off under its release bars at both levels, the hand-off
-load test and the pin check. Release 1.0 (tag `v1.0`, run 023) is the
-earlier layout of run 022, whose south pins were not in their planned order.
-The RTL is frozen at commit
-ff17898, the last change to `rtl/` and `designs/`. The `clk_core` skew over
-every register and macro clock pin is 74.5 ps against 100 ps, since the ECO
-stage trims each bank's clock on extracted wires (runs 021, 022 and 024).
+Both levels are signed off on the layout of run 026 (commit d0cfa24): the
+sign-off command gives SIGNOFF PASS at both with `--record` (recorded at
+72522e2), flat timing passes every row, our own checks and targets pass,
+and the pin check passes. The top's outline is now 536.11 x 336.96 um at
+1.591:1 inside the die-area goal: the core is 15 um wider than the
+partition row, the bank groups spread evenly over it, the spine is 21.87 um
+in place of 32.4 um, and the two nets' M5 straps stand half a pitch apart
+(runs 021 and 026). The specification states this outline, and the targets
+script holds the top to it. `signoff/pending` is empty.
 
-One row of our own checks stays open, with its figure and cause in
-`signoff/pending`: the top's outline is 1.499:1 against 1.60:1. Three
-floorplan attempts missed (run 021), because the spine's buses need its
-height at any width that the area goal allows. Thin margins: the partition's
-VSS drop is 0.96% against its 1.0% share, and its setup +14.1 ps. Weak points
-that no check covers are listed in *Gianyar-IDG checks outside sign-off*,
-section Known weaknesses.
+Release 1.1 (tag `v1.1`, run 025) is the layout of run 024, at 520.99 x
+347.49 um; release 1.0 (tag `v1.0`, run 023) is that of run 022. The
+release of run 026's layout under the release bars is in the row "sign-off
+under the release bars" above. The RTL is frozen at commit ff17898, the
+last change to `rtl/` and `designs/`.
+
+Thin margins: the partition's VSS drop is 0.96% against its 1.0% share,
+and the top's setup +10.2 ps and hold +8.5 ps. Weak points that no check
+covers are listed in *Gianyar-IDG checks outside sign-off*, section Known
+weaknesses.
 
 ## Building and testing
 
