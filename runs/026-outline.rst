@@ -110,25 +110,23 @@ same floorplan: the draw moved it by 160 ps.
 
 E asks whether the long buses would leave the spine for M6 over the bank
 rows, which both maps show almost unused, if held to M6 and M7
-(``set_net_routing -layers M6-M7``, a trial script kept in its worktree and
-not committed). They did not: the map is D's, the spine as hot as before,
-and the long nets' timing worse. The router keeps each bus inside its pins'
-box, which lies in the spine.
+(the router's per-net layer range, set in a scratch copy of the trial
+route stage, which is not committed). They did not: the map is D's, the
+spine as hot as before, and the long nets' timing worse. Our reading, not
+checked further, is that the router keeps each bus near its pins' box,
+which lies in the spine.
 
-D was taken through the tree and the global route stage with its repair:
-
-::
-
-  worst slack max -15.56
-  worst slack min 10.59
-  tns max -17.36
-  [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill, up to 143% near (160.7, 207.5) um. With 28498 tracks over 115% ...
-  [INFO GRT-9011] Tightest area (160.7, 207.5) (163.0, 209.8) um: 143% of what detailed routing can fill; 7.1% of the die is above 100%.
+D was taken through the tree and the global route stage with its repair.
+The stage's log read setup -15.56 ps (TNS -17.36 ps) and hold +10.59 ps,
+no gcell edge short of tracks, 7.1% of the die above 100% of what detailed
+routing can fill, and its tightest spot at 143% near (160.7, 207.5) um,
+below ``u_part1``'s south pins.
 
 Run 024's global route stage read -26.6 ps, 5.8% of the die above 100% and
 140% at its tightest; run 021's 3a read -300.9 ps after the stage's repair
-was taken back (RSZ-9930). D's repair was also taken back (it ended at
--387 ps), and the stage's later passes closed to -15.6 ps. Its detailed route
+was taken back as worse than its start. D's first repair was also taken
+back (it ended at -387 ps), and the stage's later passes closed to
+-15.6 ps. Its detailed route
 reached no violations after 26 iterations and 17 minutes (36,688 at the
 first, about 200 from the twelfth to the twenty-first, then 122, 23, 12, 0),
 against 17 iterations and 7.4 minutes for run 024.
