@@ -181,6 +181,18 @@ the clock reports, our checks and flat timing. From the log and the reports:
 
 The partition's figures are run 024's, since its layout is the same.
 
+Hand-off
+--------
+
+``make handoff handoff-check handoff-pins`` on this build: the hand-off load
+test passed. The pin check failed on its first run, on the four rules that
+hold each ``sgN_`` pin straight above its partition's ``sg_`` pin: every pin
+stood 7.632 um off, because the check placed the partitions at the old
+x = 2.16 + 132.048 G of the specification's Top placement, and the row now
+starts at x = 9.792. With the check's origin set to the specification's new
+placement (commit after a3eb1fd), every rule passes, the pins standing
+straight above their partition pins.
+
 Before and after
 ----------------
 

@@ -16,8 +16,10 @@ import sys
 CORNERS = ("slow", "typical", "fast")
 EDGE_TOLERANCE = 0.005
 
-# Partition G spans x = 2.16 + 132.048 G to 120.096 um further east
-PARTITION_X = 2.16
+# Partition G spans x = 9.792 + 132.048 G to 120.096 um further east: the
+# partition row stands centred on the core, which is 15 um wider than the row
+# (specification, section Floorplan, Top placement; run 026)
+PARTITION_X = 9.792
 PARTITION_STEP = 132.048
 PARTITION_WIDTH = 120.096
 
