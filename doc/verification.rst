@@ -238,7 +238,9 @@ around a core of 120.53 x 117.18 um, so its die missed the specification's
 outline; from run 015 the die is 120.10 x 117.18 um and passes. The top's
 outline missed on its height (1.499:1) until run 026, whose outline of
 536.11 x 336.96 um (1.591:1) the specification adopts and the script now
-holds.
+holds. With the new outline the script was seen to fail on run 024's
+finished top (``top_finish.def`` of that run's build): outline 520.99 x
+347.49 um and aspect 1.499:1 both FAIL, exit 1.
 
 The cell report was seen to fail on a copy of the synthesized partition with
 three INVxp67 and one SLVT flop put in: it named the four cells and exited 1.
