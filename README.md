@@ -29,8 +29,8 @@ model check* and *Gianyar-IDG checks outside sign-off*. Run records are in
 Each figure comes from the run named in the last column, built or checked at
 the commit given there. Run 026 rebuilt both levels from an empty build
 folder on the top's new outline of 1.591:1 and signed both off; its
-partition is the same, byte for byte, as run 024's. Paths and power that touch the SRAMs rest on
-their typical-only timing views and are estimates. Clock insertion and skew
+partition is the same, byte for byte, as run 024's. Paths and power that
+touch the SRAMs rest on their typical-only timing views and are estimates. Clock insertion and skew
 are flat, from the port to every sink with the partitions' insides
 included, at SS with derates unless FF is named.
 
@@ -48,7 +48,7 @@ included, at SS with derates unless FF is named.
 | data slew (SS) | <= 320 ps | 252.9 ps | 274.0 ps | met | 026, d0cfa24 |
 | static IR drop, VDD and VSS | 1.0% / 2.0% | 0.48%, 0.96% | 1.11%, 1.08% | met | 026, d0cfa24 |
 | outline | 120.00 x 117.18 um / 1.60:1 +/- 0.03 within 181,100 um2 | 120.10 x 117.18 um | 536.11 x 336.96 um at 1.591:1, 180,648 um2 | met | 016, 2a824bd; 026, d0cfa24 |
-| pins: sides, order and pitch | the specification's pin tables | stream pins at 0.288 um | south row at 0.480 um in planned order, north at 0.288 um | met (top checked by `make handoff-pins`) | 026, d0cfa24 |
+| pins: sides, order and pitch | the specification's pin tables | stream pins at 0.288 um | south row at 0.480 um in planned order, north at 0.288 um | met (top checked by `make handoff-pins`) | 026, d0cfa24 (check at 6ca2979) |
 | starting utilization | 53% | 53.9% | | met | 015, 73e1504 |
 | channels between partitions | <= 12 um | | 11.95 um | met | 026, d0cfa24 |
 | routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7, M8 and M9 power only | met | 026, d0cfa24 |
@@ -69,7 +69,8 @@ included, at SS with derates unless FF is named.
 Both levels are signed off on the layout of run 026 (commit d0cfa24): the
 sign-off command gives SIGNOFF PASS at both with `--record` (recorded at
 72522e2), flat timing passes every row, our own checks and targets pass,
-and the pin check passes. The top's outline is now 536.11 x 336.96 um at
+and the pin check passes once its partition origin follows the wider core
+(6ca2979). The top's outline is now 536.11 x 336.96 um at
 1.591:1 inside the die-area goal: the core is 15 um wider than the
 partition row, the bank groups spread evenly over it, the spine is 21.87 um
 in place of 32.4 um, and the two nets' M5 straps stand half a pitch apart
