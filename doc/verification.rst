@@ -996,8 +996,16 @@ figure that sign-off reads, and neither is covered by a check.
   026): the static VSS drop is 0.96%
   against its 1.0% share (at the clock buffer of ``u_tbuf0``'s macro on the
   top row), where run 022 read 0.63% with the same grid, and functional
-  setup is +14.1 ps (+22.5 ps in run 022). The cause of the drop's rise was
-  not looked into.
+  setup is +14.1 ps (+22.5 ps in run 022). Read from the sign-off's VSS
+  drop map of run 026 (``ir/VSS.voltage.csv``) and the partition's
+  database: the drop stays under 2.6 mV everywhere but in the top row, and
+  peaks at x 73.4 to 74.6 um, where the two BUFx8 clock buffers of the
+  ``u_tbuf`` macros stand in the top two rows beside ``u_tbuf0``'s west
+  edge (x 76.66 um). The M5 straps nearest that edge (VSS at x 75.84 um,
+  and at x 43.44 um beside ``u_ibuf1``) stop at the last M6 strap
+  (y 114.3 um) instead of reaching the top rail, so those rows draw their
+  current along the rails from the strap at x 70.44 um. Run 022's layout
+  was not compared, so why the drop rose from 0.63% is still open.
 * The top's clock sink guard in the global route and ECO stages was raised
   from 80 to 100 um in run 024, because a link slot's clock gate stood
   87.7 um from its leaf buffer. It now passes sinks up to 100 um; the clock
