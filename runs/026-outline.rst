@@ -185,7 +185,8 @@ Hand-off
 --------
 
 ``make handoff handoff-check handoff-pins`` on this build: the hand-off load
-test passed. The pin check failed on its first run, on the four rules that
+test passed (top func setup +10.68 ps at slow, hold +10.13 ps at fast;
+partition +7.66 ps and +10.38 ps, as in run 024). The pin check failed on its first run, on the four rules that
 hold each ``sgN_`` pin straight above its partition's ``sg_`` pin: every pin
 stood 7.632 um off, because the check placed the partitions at the old
 x = 2.16 + 132.048 G of the specification's Top placement, and the row now
