@@ -14,8 +14,8 @@ specification*.
 These notes give what the chip needs from the block and what the block
 assumes of the chip. Each figure names the run that made it. Run 026 built
 both levels from an empty build folder on the top's outline of 1.591:1 and
-gives SIGNOFF PASS at both; it is the layout to take (see the README for its
-release). The partition is the same, byte for byte, as in run 024. Release
+gives SIGNOFF PASS at both; release 1.2 (run 027, tag ``v1.2``) rebuilt it
+byte for byte and passed under the release bars. It is the layout to take. The partition is the same, byte for byte, as in run 024. Release
 1.1 (run 025, tag ``v1.1``) is run 024's top of 520.992 x 347.490 um, and
 release 1.0 (run 023) run 022's, whose south pins stood in the pin placer's
 order. Figures from earlier runs stand where run 026 did not move them (the
@@ -72,7 +72,7 @@ GDS, hand-off views and the whole sign-off under the release bars) and then
 run ``make handoff``. Once a level is routed, ``make views-part`` and ``make
 views-top`` rebuild its views alone.
 
-The GDS files of run 026 have these SHA-256 sums (run 024 and release 1.1:
+The GDS files of run 026 and release 1.2 have these SHA-256 sums (run 024 and release 1.1:
 the same partition, top ``444ffd5c...542d``; run 022 and release 1.0:
 partition ``c55339b2...8938``, top ``36dc5a7b...53c6``):
 

@@ -44,3 +44,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 026-outline-trial-e,2026-12-25,idg_top,trial global route,-300.2,-13381,not measured,1 track (none short),not measured,not recorded,uncommitted on 0b2afbb,trial d's placement with 1892 long nets held to M6-M7; map unchanged
 026-outline,2026-12-25,idg_part,SIGNOFF PASS (recorded),14.1,0,9.8,0,0,4255,d0cfa24,rebuilt from an empty folder; byte for byte run 024's partition
 026-outline,2026-12-25,idg_top,SIGNOFF PASS (recorded),10.2,0,8.5,none short at global route,0,14589,d0cfa24,die 536.11 x 336.96 um at 1.591:1; flat skew over every pin 74.7 ps; hold buffers 6.78%; targets pass
+027-release-1.2,2026-12-25,idg_part,SIGNOFF PASS (release),14.1,0,9.8,0,0,4255,72522e2,release 1.2 from a clean clone and an empty folder; equal byte for byte to run 026
+027-release-1.2,2026-12-25,idg_top,SIGNOFF PASS (release),10.2,0,8.5,none short at global route,0,14589,72522e2,release 1.2; targets pass (outline 1.591:1); hand-off check and pin check pass

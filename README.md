@@ -62,7 +62,7 @@ included, at SS with derates unless FF is named.
 | TILE words per core cycle with LOAD | >= 0.759 | | 0.843 | met | 017, 72b4e1f |
 | cells | 26,000 / 17,000 planned | 21,124 synthesized, 26,017 routed | 38,061 synthesized, 97,070 routed | reported as is | 026, d0cfa24 |
 | sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | met | 026, d0cfa24 |
-| sign-off under the release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | met | 025, c26d458 |
+| sign-off under the release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | met | 027, 72522e2 |
 
 ## Closed and open
 
@@ -77,10 +77,12 @@ in place of 32.4 um, and the two nets' M5 straps stand half a pitch apart
 (runs 021 and 026). The specification states this outline, and the targets
 script holds the top to it. `signoff/pending` is empty.
 
-Release 1.1 (tag `v1.1`, run 025) is the layout of run 024, at 520.99 x
-347.49 um; release 1.0 (tag `v1.0`, run 023) is that of run 022. The
-release of run 026's layout under the release bars is in the row "sign-off
-under the release bars" above. The RTL is frozen at commit ff17898, the
+Release 1.2 (tag `v1.2`, run 027) rebuilt run 026's layout byte for byte
+from a clean clone of commit 72522e2 and passed the sign-off under its
+release bars at both levels, flat timing, our checks and targets, the
+hand-off load test and the pin check; it is the layout to take. Release 1.1
+(tag `v1.1`, run 025) is the layout of run 024, at 520.99 x 347.49 um, and
+release 1.0 (tag `v1.0`, run 023) that of run 022. The RTL is frozen at commit ff17898, the
 last change to `rtl/` and `designs/`.
 
 Thin margins: the partition's VSS drop is 0.96% against its 1.0% share,
