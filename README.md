@@ -82,8 +82,8 @@ from a clean clone of commit 72522e2 and passed the sign-off under its
 release bars at both levels, flat timing, our checks and targets, the
 hand-off load test and the pin check; it is the layout to take. Release 1.1
 (tag `v1.1`, run 025) is the layout of run 024, at 520.99 x 347.49 um, and
-release 1.0 (tag `v1.0`, run 023) that of run 022. The RTL is frozen at commit ff17898, the
-last change to `rtl/` and `designs/`.
+release 1.0 (tag `v1.0`, run 023) that of run 022. The RTL is frozen at
+commit ff17898, the last change to `rtl/` and `designs/`.
 
 Thin margins: the partition's VSS drop is 0.96% against its 1.0% share,
 and the top's setup +10.2 ps and hold +8.5 ps. Weak points that no check
