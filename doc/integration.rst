@@ -46,9 +46,11 @@ flat timing.
        pins are reached from outside the block only.
    * - Liberty timing model
      - slow, typical, fast
-     - Written from the routed layout, each corner from its own extraction.
-       The constraints' driving cells are left out of it, so the chip's own
-       drivers are timed in their place.
+     - Written from the routed layout, each corner in a session of its own
+       with that corner alone loaded, from its own extraction. The
+       constraints' driving cells are left out of it, so the chip's own
+       drivers are timed in their place. ``make handoff-check`` holds the
+       three views to rising delays from fast to slow.
    * - routed netlist
      -
      - Verilog, fill cells left out.

@@ -727,6 +727,32 @@ The pack copies what ``make views-part``, ``make views-top`` and
 database it came from, stops it with a message naming the target to run,
 and the layout never starts again from this target.
 
+Corner order of the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timing view written in a session that has several corners loaded can
+carry the slow corner's clock to output in its fast view, which hides hold
+misses wherever the view is used. Each level's views are therefore written
+one corner a session, with that corner's Liberty and extraction alone
+loaded, and without the constraints' driving cells. ``make handoff-check``
+first runs ``scripts/view_corners.py`` on both folders: for every
+clock-to-output arc and the clock insertion of a view, the least table
+value (least input slew and load) must rise strictly from the fast view
+through the typical view to the slow view, and the three views must hold the
+same arcs.
+
+On run 026's views (read in the build folder on 2026-12-25) all 1,480 arcs
+of the partition and all 1,572 of the top rise so; the partition's clock to
+output at the least slew and load spans 146.8 to 209.2 ps at FF, 188.9 to
+267.2 ps at TT and 261.3 to 374.7 ps at SS. The check was seen to fail, in a scratch folder,
+with the partition's slow view copied over its fast view (every one of the
+1,480 arcs fails). In the same folder, a fast view that the layout tool
+wrote with the slow and fast corners both loaded and the fast corner named
+passed the check; without a corner named, the tool refused to write one.
+Flat timing, which reads the partitions' own netlist and parasitics, and
+the top's sign-off, which reads the partition's fast view, both read hold at
+FF as +8.5 ps in run 026.
+
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -45,8 +45,11 @@ handoff:
 	exit $$status
 	@$(MAKE) --no-print-directory -f mk/handoff.mk HANDOFF_PACK=1 handoff-pack
 
-# Load test of both folders, each level, mode and corner in a fresh session
+# Corner order of both levels' timing views, then the load test of both
+# folders, each level, mode and corner in a fresh session
 handoff-check: handoff
+	$(PYTHON) scripts/view_corners.py --views $(HANDOFF_DIR)/idg_part --level idg_part
+	$(PYTHON) scripts/view_corners.py --views $(HANDOFF_DIR)/idg_top --level idg_top
 	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_DIR) --work build/handoff_check --jobs $(HANDOFF_JOBS)
 
 # Pins and supply of the top's abstract and timing view against the plan
