@@ -8,8 +8,14 @@ source flow/stages/backend_report.tcl
 # Extracted wires leave little between this stage and sign-off, so the
 # margins are smaller than at placement. The sign-off's extraction of run 011
 # read setup 7.5 ps worse than this stage's own (-4.0 ps against +3.55 ps, from
-# u_part2/upd_mask[0] into u_link2), so setup keeps 10 ps.
-set eco_setup_margin 10
+# u_part2/upd_mask[0] into u_link2), so setup kept 10 ps. On run 026's wider
+# outline the repair stopped at that margin (+10.7 ps here, +10.2 ps at the
+# sign-off, against +18.8 ps in run 019), on the same kind of path: a mask bit
+# out of u_part3 fanned out through 17 buffers to u_link3's slots. The repair
+# reports room to spare, so setup now keeps 25 ps; a trial on run 026's routed
+# database reached +25.6 ps here with hold at FF unchanged (+10.2 ps) and the
+# cell area 35 um2 smaller (run 028).
+set eco_setup_margin 25
 # This stage read hold at FF 4.3 ps better than the sign-off did on the same
 # path in run 022 (+7.4 against +3.1 ps, into u_bank10's write data), and a
 # partition's insides read a few ps worse in flat timing than alone, so hold
