@@ -61,6 +61,11 @@ flat timing.
      - functional, scan shift
      - Written from the routed database. Each port budget is written
        against a reference register's clock pin, so the files stand alone.
+       The shift mode's file ends by holding every clock gate's test pin
+       at 0: with the mode's 1 there, OpenSTA passes no rising edge through
+       the gate and leaves the registers behind it untimed. The clock then
+       passes on the same arcs, and the gates' enable checks, which the
+       mode does not need, are timed as well.
    * - cell-list report
      -
      - The routed netlist against the approved cell list and the SLVT share.

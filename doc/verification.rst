@@ -894,12 +894,33 @@ rising clock edge there in that mode, so no path from a partition port is
 timed (``report_checks -from sg_valid -unconstrained`` finds none). The
 stand-alone SDC picks its pin in each mode and times them, the worst being
 ``sg_valid`` to ``u_parser.slot[0][64]`` at 5,562.46 ps. With either SDC the
-timer's ``check_setup`` finds 8,656 unconstrained endpoints in the
+timer's ``check_setup`` found 8,656 unconstrained endpoints in the
 partition's shift mode (4,910 ``SI`` and 3,171 ``D`` pins, 256 macro
 write-data pins and 319 output ports) and none in the functional mode.
-Registers that see no rising clock edge behind their clock gate would leave
-just such endpoints, but we have looked at the one register only and have
-not found why. The sign-off's own shift-mode figures were not compared.
+
+The cause, found on 2026-12-25 on run 026's hand-off views: the shift mode
+holds ``scan_mode`` at 1, which holds every clock gate's test pin at 1, and
+the open timer then passes no rising edge through the gate (at
+``u_fft.u_stage1``'s gate the rising arrival at ``GCLK`` is -INF and the
+falling one 5,147.0 ps), so every register behind one of the partition's 47
+gates and the top's 53 went untimed: 8,656 endpoints of the partition and
+21,535 of the top. The stand-alone shift SDC now holds the gates' test pins
+at 0 after the mode's own case values (``scripts/handoff_sdc.tcl``), which
+passes the clock on the same arcs and adds the gates' enable checks, a
+pessimism that the mode does not need; the timer warns once for each gate
+that the value differs from the propagated one, and the load test accepts that
+warning in the shift mode alone. The load test now counts each session's
+unconstrained endpoints and fails any whose register sees no rising clock
+edge. On run 026's views with the old shift SDC it failed 7,951 such
+endpoints of the partition and 16,817 of the top; with the new one none are
+left, the partition's shift mode has no unconstrained endpoint, the top's
+six (the ``D`` pins of the four ``part_rst_n`` registers and the two
+reset-seen flops, fed from the reset pins), and the top's functional mode
+130 (scan inputs fed from ``scan_in`` ports, and the two reset-seen flops).
+Timed in full, the partition's shift hold at FF reads +10.38 ps where it
+read +12.10 ps, and the top's shift setup at SS +122.56 ps where it read
++644.81 ps. The sign-off command times the shift mode on its own terms and
+passes it at both levels; its figures were not compared with these.
 
 The parasitics leave 25 drivers of the partition and 161 of the top
 unannotated, and none of them has a load. In the partition all 25 are full
@@ -1043,17 +1064,13 @@ The next were found by the hand-off load test and pin check
 * The hand-off SDC gives each port budget against ``-reference_pin``, a
   register clock pin inside the routed netlist, so it can be used only
   with that netlist, not with the Liberty view alone.
-* With the partition's shift-mode constraints, the open timer finds 8,656
-  unconstrained endpoints (4,910 scan inputs, 3,171 data pins, 256 macro
-  write-data pins and 319 outputs), with the layout's own SDC and with the
-  hand-off SDC, and none in the functional mode. The cause was not found;
-  the sign-off's ``constrained`` check passes the partition in both modes,
-  and the two were not compared.
 * The layout's own shift SDC of the partition reuses the functional mode's
-  reference pin, a register behind the ``u_fft.u_stage1`` clock gate that
-  gets no rising edge in the shift mode, so the open timer leaves every
-  partition port untimed with it (setup reads 9,143 ps). The hand-off SDC
-  names another pin and times the ports.
+  reference pin, a register behind the ``u_fft.u_stage1`` clock gate, and
+  the open timer passes no rising edge through a gate whose test pin the
+  mode holds at 1, so it leaves every partition port untimed with that SDC
+  (setup reads 9,143 ps). The hand-off SDC names another pin, holds the
+  gates' test pins at 0 for the open timer, and times the ports and every
+  register behind a gate (see Stand-alone constraints above).
 * The partition's south pins are on M3 (209) and M5 (185), where the
   specification plans M5 alone, and keep out of the middle 90 um of the
   edge, where it plans one centred span (see its Partition pins). No check

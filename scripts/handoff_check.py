@@ -41,6 +41,13 @@ KNOWN_WARNINGS = (
                r"Creating black box for \S+\.$"),
 )
 
+# Warnings that the shift mode's SDC brings: it holds the clock gates' test
+# pins at 0 against the 1 that the mode propagates to them (see
+# scripts/handoff_sdc.tcl).
+SHIFT_WARNINGS = (
+    re.compile(r"^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin \S+/SE\.$"),
+)
+
 OPEN_CALL = re.compile(r'^\d+\s+(?:open|openat|openat2)\((?:[^,]+, )?"([^"]*)".*?= (-?\d+)(?: (\w+))?')
 
 
@@ -164,7 +171,8 @@ def run_session(level, mode, corner, args):
     for line in text.splitlines():
         if re.match(r"^(Error|\[ERROR)", line):
             problems.append(line)
-        elif re.match(r"^(Warning|\[WARNING)", line) and not any(known.match(line) for known in KNOWN_WARNINGS):
+        elif re.match(r"^(Warning|\[WARNING)", line) and not any(
+                known.match(line) for known in KNOWN_WARNINGS + (SHIFT_WARNINGS if mode == "shift" else ())):
             problems.append(line)
         match = re.match(r"^worst slack (max|min) (-?[\d.]+)$", line)
         if match:
@@ -175,6 +183,14 @@ def run_session(level, mode, corner, args):
         match = re.match(r"^Found (\d+) unannotated drivers\.$", line)
         if match:
             figures["unannotated"] = int(match.group(1))
+        match = re.match(r"^unconstrained endpoints: (\d+)$", line)
+        if match:
+            figures["untimed"] = int(match.group(1))
+        match = re.match(r"^unconstrained endpoints without a rising clock edge: (\d+)", line)
+        if match:
+            figures["no_edge"] = int(match.group(1))
+            if figures["no_edge"]:
+                problems.append(line)
         match = re.match(r"^unannotated drivers with a load: (\d+)", line)
         if match:
             figures["loaded"] = int(match.group(1))
@@ -186,6 +202,8 @@ def run_session(level, mode, corner, args):
         problems.append("no worst slack in the log")
     if "unannotated" not in figures or "loaded" not in figures:
         problems.append("no parasitic annotation in the log")
+    if "untimed" not in figures or "no_edge" not in figures:
+        problems.append("no count of unconstrained endpoints in the log")
 
     # Files opened
     allowed = {os.path.realpath(path) for path in kit + [args.script]}
@@ -243,17 +261,17 @@ def main():
         for name, problems, figures in pool.map(lambda session: run_session(*session, args), sessions):
             results[name] = (problems, figures)
 
-    print("%-9s %-6s %-6s %-6s %12s %12s %12s  %s" % ("level", "mode", "corner", "check", "worst (ps)",
-                                                    "total (ps)", "unannotated", "verdict"))
+    print("%-9s %-6s %-6s %-6s %12s %12s %12s %12s  %s" % ("level", "mode", "corner", "check", "worst (ps)",
+                                                         "total (ps)", "unannotated", "untimed", "verdict"))
     for level, mode, corner in sessions:
         name = "%s_%s_%s" % (level, mode, corner)
         problems, figures = results[name]
         check = "hold" if corner == "fast" else "setup"
-        print("%-9s %-6s %-6s %-6s %12s %12s %12s  %s" % (
+        print("%-9s %-6s %-6s %-6s %12s %12s %12s %12s  %s" % (
             level, mode, corner, check,
             "%.2f" % figures["slack"] if "slack" in figures else "-",
             "%.2f" % figures["tns"] if "tns" in figures else "-",
-            figures.get("unannotated", "-"), "FAIL" if problems else "ok"))
+            figures.get("unannotated", "-"), figures.get("untimed", "-"), "FAIL" if problems else "ok"))
         for problem in problems[:20]:
             print("    %s" % problem)
         if len(problems) > 20:

@@ -71,6 +71,43 @@ report_worst_slack -$side -digits 2
 report_tns -$side -digits 2
 report_checks -path_delay $side -format end -group_path_count 5 -digits 2
 
+# Endpoints left untimed
+# One whose register sees no rising clock edge is a fault of the constraints,
+# such as a clock gate that the timer passes no rising edge through. Others,
+# such as scan inputs fed from ports in the functional mode, are counted.
+proc find_object {kind name} {
+  set found [get_$kind -quiet $name]
+  if {$found eq ""} {
+    set found [get_$kind -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $found
+}
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+set untimed 0
+set no_edge {}
+foreach line [split $unconstrained "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  incr untimed
+  set pin [find_object pins $name]
+  if {$pin eq ""} {
+    if {[find_object ports $name] eq ""} {
+      error "unconstrained endpoint $name not found"
+    }
+    continue
+  }
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  foreach clock_name {CLK clk} {
+    set clock_pin [find_object pins $cell/$clock_name]
+    if {$clock_pin ne "" && [get_property $clock_pin arrival_max_rise] eq "-INF"} {
+      lappend no_edge $name
+    }
+  }
+}
+puts "unconstrained endpoints: $untimed"
+puts "unconstrained endpoints without a rising clock edge: [llength $no_edge] [lrange $no_edge 0 9]"
+
 # The level's own timing view at this corner
 read_liberty [require_file $folder/${level}_$corner.lib]
 

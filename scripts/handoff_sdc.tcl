@@ -118,6 +118,33 @@ foreach line $lines {
   lappend kept $line
 }
 
+# Clock gates in the scan shift mode
+# The mode holds every clock gate's test pin at 1, where the gate passes the
+# clock unchanged, and the open timer (OpenSTA) then passes no rising edge
+# through the gate: every register behind one went untimed, 8,656 endpoints
+# of the partition and 21,535 of the top on run 026's views. The test pins
+# are held at 0 instead, which lets the clock through on the same arcs and
+# adds the gates' enable checks, a pessimism that this mode does not need.
+# The timer warns that the value differs from the one propagated to the pin.
+proc sdc_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+if {$mode eq "shift"} {
+  set test_pins {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match "ICG*" [get_property $cell ref_name]]} {
+      lappend test_pins [sdc_name [get_full_name $cell]/SE]
+    }
+  }
+  if {[llength $test_pins] == 0} {
+    error "$level shift: no clock gate found"
+  }
+  lappend kept "# Clock gates' test pins at 0, so that the open timer passes their rising edges"
+  foreach pin [lsort $test_pins] {
+    lappend kept "set_case_analysis 0 \[get_pins {$pin}\]"
+  }
+}
+
 set mode_name [dict get {func functional shift "scan shift"} $mode]
 file delete $sdc_file
 set output [open $sdc_file w]

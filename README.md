@@ -118,7 +118,7 @@ scan targets. Other targets:
 | `make checks` | scan shift simulation, four-state check and targets at both levels |
 | `make picture-small` | the small picture above, from the full one |
 | `make handoff` | one folder a level under `build/handoff/` with the views that chip integration takes, stand-alone SDC of both modes, the cell-list report and a manifest |
-| `make handoff-check` | the timing views' corner order (every clock-to-output arc rising from fast to slow), then the hand-off folders read into fresh timer sessions, each level, mode and corner, with nothing read from outside them but the kit's Liberty |
+| `make handoff-check` | the timing views' corner order (every clock-to-output arc rising from fast to slow), then the hand-off folders read into fresh timer sessions, each level, mode and corner, with nothing read from outside them but the kit's Liberty, failing any endpoint whose register sees no rising clock edge |
 | `make handoff-pins` | the top's abstract and timing views against the planned pin sides, layers and supply |
 
 Builds go to `build/`, which can be a link to a cache folder. Nothing in it
