@@ -17,7 +17,7 @@ idg_part,wire_length_um,152912
 idg_top,bench_subgrid_interval,1970
 idg_top,bench_subgrid_interval_max,3215
 idg_top,bench_tout_words_per_cycle,0.843
-idg_top,cell_area_um2,14588.5
+idg_top,cell_area_um2,14553.9
 idg_top,core_area_um2,176895
 idg_top,die_area_um2,180648
 idg_top,excepted_endpoints,13582
@@ -25,8 +25,8 @@ idg_top,exceptions,18
 idg_top,hold_slack_ns,0.008469
 idg_top,max_delays_ns,4.9
 idg_top,period_ns,0.937
-idg_top,power_mw,359.367
-idg_top,setup_slack_ns,0.010179
+idg_top,power_mw,359.338
+idg_top,setup_slack_ns,0.026967
 idg_top,synth_cells,38061
 idg_top,timed_endpoints,74054
-idg_top,wire_length_um,2.05396e+06
+idg_top,wire_length_um,2.0526e+06
