@@ -12,14 +12,19 @@ defined in *Gianyar-IDG interface*, and the plan behind it in *Gianyar-IDG
 specification*.
 
 These notes give what the chip needs from the block and what the block
-assumes of the chip. Each figure names the run that made it. Run 026 built
-both levels from an empty build folder on the top's outline of 1.591:1 and
-gives SIGNOFF PASS at both; release 1.2 (run 027, tag ``v1.2``) rebuilt it
-byte for byte and passed under the release bars. It is the layout to take. The partition is the same, byte for byte, as in run 024. Release
-1.1 (run 025, tag ``v1.1``) is run 024's top of 520.992 x 347.490 um, and
-release 1.0 (run 023) run 022's, whose south pins stood in the pin placer's
-order. Figures from earlier runs stand where run 026 did not move them (the
-chain lengths).
+assumes of the chip. Each figure names the run that made it. Release 1.3
+(run 028, tag ``v1.3``) built both levels from a clean clone into an empty
+build folder on the top's outline of 1.591:1 and gives SIGNOFF PASS at both
+under the release bars, and the record run on the same build (run 029)
+passes too. It is the layout to take. Its top differs from run 026's only
+where the routed repair kept 25 ps of setup in hand in place of 10 ps
+(setup +27.0 ps at sign-off against +10.2 ps); the partition is the same,
+byte for byte, as in runs 024 and 026. Release 1.2 (run 027, tag ``v1.2``)
+is run 026's layout, release 1.1 (run 025, tag ``v1.1``) run 024's top of
+520.992 x 347.490 um, and release 1.0 (run 023) run 022's, whose south pins
+stood in the pin placer's order. Figures from earlier runs stand where run
+028 did not move them (the chain lengths, the banks' clock trim, which runs
+ahead of the repair).
 
 Views
 -----
@@ -79,9 +84,10 @@ GDS, hand-off views and the whole sign-off under the release bars) and then
 run ``make handoff``. Once a level is routed, ``make views-part`` and ``make
 views-top`` rebuild its views alone.
 
-The GDS files of run 026 and release 1.2 have these SHA-256 sums (run 024 and release 1.1:
-the same partition, top ``444ffd5c...542d``; run 022 and release 1.0:
-partition ``c55339b2...8938``, top ``36dc5a7b...53c6``):
+The GDS files of release 1.3 (run 028) have these SHA-256 sums (release
+1.2: the same partition, top ``a10aee4d...67c4``; release 1.1: the same
+partition, top ``444ffd5c...542d``; release 1.0: partition
+``c55339b2...8938``, top ``36dc5a7b...53c6``):
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +97,7 @@ partition ``c55339b2...8938``, top ``36dc5a7b...53c6``):
    * - ``idg_part.gds``
      - ``0e929fb6611ac0ffbe619ec3e2fc1378bd0e0701687eb2889d48f6b2f8522cdb``
    * - ``idg_top.gds``
-     - ``a10aee4dfcebc3dd6f9c86a40870aa68694324feffb9f179155b32545fe867c4``
+     - ``c653e1aa1cb859a2f30e0e84ae86bdce6b41a2d6aa9150dc40c9fb0034f9baff``
 
 Pins
 ----
@@ -170,26 +176,26 @@ come from the clock trunk report on extracted wires at SS.
      - 937 ps
      - 1,111 ps
    * - insertion at SS, every register and macro pin
-     - 479.1 to 553.9 ps, mean 508.1 ps (run 026)
-     - 222.4 to 235.2 ps, mean 227.4 ps (run 026)
+     - 478.9 to 554.1 ps, mean 508.0 ps (run 028)
+     - 222.4 to 235.2 ps, mean 227.4 ps (run 028)
    * - insertion at SS, banks
-     - 25 ps ahead of the top registers' mean by design; 468.5 to 488.4 ps at SS on the ECO stage's own extraction (run 026)
+     - 25 ps ahead of the top registers' mean by design; 468.5 to 488.4 ps at SS on the ECO stage's own extraction (runs 026 and 028)
      -
    * - insertion at SS, partition clock pins
-     - 301.1 to 330.3 ps (run 026)
+     - 301.1 to 330.4 ps (run 028)
      -
    * - skew at SS, registers
-     - 56.0 ps (run 026)
-     - 12.8 ps (run 026)
+     - 56.1 ps (run 028)
+     - 12.8 ps (run 028)
    * - skew at SS, every register and macro pin
-     - 74.7 ps (run 026)
-     - 12.8 ps (run 026)
+     - 75.1 ps (run 028)
+     - 12.8 ps (run 028)
    * - insertion at FF
-     - 310.1 to 360.6 ps, mean 326.4 ps (run 026)
-     - 131.9 to 151.3 ps, mean 140.5 ps (run 026)
+     - 310.0 to 360.5 ps, mean 326.3 ps (run 028)
+     - 131.9 to 151.3 ps, mean 140.5 ps (run 028)
    * - skew at FF, every pin
-     - 50.5 ps (run 026)
-     - 19.5 ps (run 026)
+     - 50.6 ps (run 028)
+     - 19.5 ps (run 028)
 
 The specification's limits are 595 ps of insertion and 100 ps of skew, flat
 at SS, and both are met. The banks are clocked 25 ps ahead of the top
@@ -435,17 +441,17 @@ chip, so the chip's own drop down to the M9 pins comes on top of it.
      - partition
      - top
    * - static drop, VDD
-     - 0.48% (run 026)
-     - 1.11% (run 026)
+     - 0.48% (runs 026 and 028)
+     - 1.11% (run 028)
    * - static drop, VSS
-     - 0.96% (run 026)
-     - 1.08% (run 026)
+     - 0.96% (runs 026 and 028)
+     - 1.08% (run 028)
    * - share of the limit
      - 1.0%
      - 2.0%
    * - power at the workload's activity
-     - 43.57 mW (run 026)
-     - 359.4 mW, partitions included (run 026)
+     - 43.57 mW (runs 026 and 028)
+     - 359.3 mW, partitions included (run 028)
    * - macro power assumed
      - 4.0 mW per 256x128 buffer, four in each partition (16 mW)
      - 7.0 mW per 256x256 bank, 16 banks (112 mW)
@@ -510,9 +516,9 @@ following.
   ``rst_noc_n`` pin. Their release is safe because their inputs stay low
   until the NoC synchronizer releases, which the top bench checks.
 * Hold at FF has little in hand, +9.8 ps in the partition and +8.5 ps at
-  the top (run 026), the latter on a scan link between two ``u_tin_fifo``
-  entries.
+  the top (run 028, as in run 026), the latter on a scan link between two
+  ``u_tin_fifo`` entries.
 * The partition's static VSS drop is 0.96% against its 1.0% share
-  (run 026, as in run 024).
+  (runs 024 to 028, the same partition).
 * Crosstalk is not analysed, at sign-off or in flat timing.
 

@@ -152,10 +152,12 @@ that the table is complete. It fails while no full sign-off report exists.
 Last results
 ------------
 
-The six checks were run by ``make signoff`` on the finished databases of
-run 026 at both levels (``9_finish`` and ``top_finish``), after each level's
-sign-off, since the targets' IR row reads its report. The figures below are
-from that run; the scan and four-state figures did not change from run 012.
+The six checks were run by ``make release`` on the finished databases of
+run 028 (release 1.3) at both levels (``9_finish`` and ``top_finish``),
+after each level's sign-off, since the targets' IR row reads its report. The
+figures below are from that run; the partition's are those of run 026, whose
+layout it is, and the scan and four-state figures did not change from run
+012.
 
 .. list-table::
    :header-rows: 1
@@ -200,15 +202,15 @@ from that run; the scan and four-state figures did not change from run 012.
    * - utilization after routing
      -
      - 68.9% (4,255 um2 over 6,176 um2 of rows)
-     - 29.2% of the rows (14,589 um2 over 49,931 um2)
+     - 29.1% of the rows (14,554 um2 over 49,931 um2)
    * - SLVT instances
      - at most 28%
      - 12.3% (3,200 of 26,017)
-     - 23.9% (23,158 of 97,070)
+     - 24.0% (23,188 of 96,806)
    * - hold cells
      - under 10% of cell area
      - 5.23% (2,770 cells)
-     - 6.78% (11,996 cells)
+     - 6.79% (11,996 cells)
    * - partition channels
      - at most 12 um
      -
@@ -231,7 +233,7 @@ stage, the placement; they now read the finished layout where there is one.
 In run 011 the hold cells came to 10.59% of cell area (19,497 cells); run 012
 repairs the chain links in the shift mode and reaches 9.71%; run 013 came
 to 10.1%, run 014, with the SLVT clock tree, to 8.49%, run 015 to 8.92% and
-run 017 to 9.27%, run 024 to 7.52% and run 026 to 6.78%.
+run 017 to 9.27%, run 024 to 7.52%, run 026 to 6.78% and run 028 to 6.79%.
 
 Until run 014 the partition's floorplan put 1.296 um and 1.08 um of margin
 around a core of 120.53 x 117.18 um, so its die missed the specification's
@@ -522,6 +524,17 @@ The partition alone was run on the folder of its whole sign-off pass (run
      - 17.5 ps
 
 The latest pin is a transpose buffer's clock (``u_tbuf1.u_macro/clk``).
+
+On the sign-off folders of run 028 (release 1.3, a clean clone of commit
+6d6fc01 built into an empty folder), ``make flat-timing`` passes every row
+in both modes at both corners: functional setup +28.1 ps at SS, hold +8.5 ps
+at FF in both modes, shift setup +148.9 ps at SS, inside the partitions
++9.8 ps hold at FF. ``clk_core`` arrives from 478.9 to 554.1 ps with
+derates (310.0 to 360.5 ps at FF) and spreads 75.1 ps over every register
+and macro pin and 56.1 ps over the registers; ``clk_noc`` spreads 12.8 ps
+(19.5 ps at FF). ``make checks`` passes both scan shift simulations, all
+four four-state checks and the targets of both levels. Run 026 read the
+same but for setup (+14.9 ps) and the skews (74.7 and 56.0 ps).
 
 On the sign-off folders of run 024 (both levels rebuilt with the pins as
 planned, commit aff398d), ``make flat-timing`` passes every row in both
@@ -1021,19 +1034,22 @@ figure that sign-off reads, and neither is covered by a check.
   stage's log prints each bank's arrival after the trim, and no check of
   ours bounds that distance.
 
-* Hold at FF has little in hand: in run 026 sign-off and the flat run both
-  read +8.5 ps, on the scan link from ``u_tin_fifo.g_entry[3]`` into
+* Hold at FF has little in hand: in runs 026 and 028 sign-off and the flat
+  run both read +8.5 ps, on the scan link from ``u_tin_fifo.g_entry[3]`` into
   ``u_tin_fifo.g_entry[0]``; in run 024 both read +8.1 ps, on the scan link
   from ``u_tin_fifo.g_entry[5]`` into ``u_tin_port.u_in_word``, after the
   ECO stage's margin went from 3 to 10 ps; in run 022 both read +3.1 ps, into a bank's write
   data; in run 017 +7.9 ps; in run 014 the flat run read +0.4 ps in the
   shift mode where sign-off read +3.5 ps. The ECO stage's own extraction
   read the run 022 bank path 4.3 ps better than the sign-off's.
-* The top's setup at SS is +10.2 ps in run 026 (+27.7 ps in run 024), on
-  ``u_part3/upd_mask[0]`` into a receive-queue slot of ``u_link3``; flat
-  timing reads +14.9 ps. The spine of 21.87 um, down from 32.4 um, leaves
-  the lane's buses less room, and its detailed route took 26 iterations
-  where run 024's took 17 (run 026).
+* The top's setup at SS was +10.2 ps in run 026 (+27.7 ps in run 024), on
+  ``u_part3/upd_mask[0]`` into a receive-queue slot of ``u_link3``, where
+  the ECO stage's routed repair had stopped at its 10 ps margin. With the
+  margin at 25 ps it is +27.0 ps in run 028 (flat timing +28.1 ps), from
+  ``sg2_data[44]`` into ``u_part2`` and from ``u_tile.sweep_word[3]`` into
+  the lane; hold at FF stayed +8.5 ps. The spine of 21.87 um, down from
+  32.4 um, leaves the lane's buses less room, and its detailed route took
+  26 iterations where run 024's took 17 (run 026).
 * The outline of run 026 was reached on one placement draw: the same
   floorplan in run 021 (attempt 3a) lost 301 ps in the global route stage,
   and run 026 does not tell how much of the difference the staggered straps
@@ -1052,7 +1068,13 @@ figure that sign-off reads, and neither is covered by a check.
   and at x 43.44 um beside ``u_ibuf1``) stop at the last M6 strap
   (y 114.3 um) instead of reaching the top rail, so those rows draw their
   current along the rails from the strap at x 70.44 um. Run 022's layout
-  was not compared, so why the drop rose from 0.63% is still open.
+  was not compared, so why the drop rose from 0.63% is still open. A trial
+  on 2026-12-25 that ran every M5 strap to the die edge (runs.csv,
+  028-partition-vss-trial; the sign-off's grid, DRC, LVS and IR checks
+  passed) read VSS 0.82% but VDD 0.63% (0.48% before), with both peaks in
+  the same place in the top row, so the straps' stop explains part of the
+  VSS drop and not the peak's place; it was not adopted, and the
+  partition stays as signed off.
 * The top's clock sink guard in the global route and ECO stages was raised
   from 80 to 100 um in run 024, because a link slot's clock gate stood
   87.7 um from its leaf buffer. It now passes sinks up to 100 um; the clock

@@ -46,3 +46,10 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 026-outline,2026-12-25,idg_top,SIGNOFF PASS (recorded),10.2,0,8.5,none short at global route,0,14589,d0cfa24,die 536.11 x 336.96 um at 1.591:1; flat skew over every pin 74.7 ps; hold buffers 6.78%; targets pass
 027-release-1.2,2026-12-25,idg_part,SIGNOFF PASS (release),14.1,0,9.8,0,0,4255,72522e2,release 1.2 from a clean clone and an empty folder; equal byte for byte to run 026
 027-release-1.2,2026-12-25,idg_top,SIGNOFF PASS (release),10.2,0,8.5,none short at global route,0,14589,72522e2,release 1.2; targets pass (outline 1.591:1); hand-off check and pin check pass
+028-setup-margin-trial-a,2026-12-25,idg_top,top_eco,25.6,0,10.2,not applicable (ECO on run 026's routed database),not measured,not recorded,uncommitted on 96664eb (the setting of 9605dd1),ECO setup margin 25 ps in place of 10; the stage's own extraction; design area 115810 um2 against 115845; adopted
+028-setup-margin-trial-b,2026-12-25,idg_top,top_eco,25.8,0,10.0,not applicable (ECO on run 026's routed database),not measured,not recorded,uncommitted on 96664eb,trial a with the repair's area price per period raised to 10; no gain over trial a; not adopted
+028-partition-vss-trial,2026-12-25,idg_part,sign-off ir grid drc lvs only,not measured,not measured,not measured,not measured,0,not recorded,uncommitted on 6d6fc01,M5 straps extended to the die edge: VSS drop 0.82% (0.96% in run 026) but VDD 0.63% (0.48%); peak in the same top-row place; not adopted
+028-release-1.3,2026-12-25,idg_part,SIGNOFF PASS (release),14.1,0,9.8,0,0,4255,6d6fc01,release 1.3 from a clean clone and an empty folder; equal byte for byte to run 026's partition
+028-release-1.3,2026-12-25,idg_top,SIGNOFF PASS (release),27.0,0,8.5,none short at global route,0,14554,6d6fc01,routed repair's setup margin 25 ps; flat setup +28.1 ps; flat skew over every pin 75.1 ps; hold buffers 6.79%; targets pass; hand-off check and pin check pass
+029-record,2026-12-25,idg_part,SIGNOFF PASS (recorded),14.1,0,9.8,0,0,4255,6d6fc01,record run on run 028's build
+029-record,2026-12-25,idg_top,SIGNOFF PASS (recorded),27.0,0,8.5,none short at global route,0,14554,6d6fc01,record run on run 028's build

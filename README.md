@@ -12,7 +12,7 @@ functional and a scan shift mode.
 
 ![Routed top with its four partitions](doc/images/idg_top_small.png)
 
-The routed top of run 026, with the four partitions along the north edge and
+The routed top of run 028 (release 1.3), with the four partitions along the north edge and
 the sixteen banks in two rows below them. `make picture-small` scales this
 copy from the full picture.
 
@@ -27,68 +27,71 @@ model check* and *Gianyar-IDG checks outside sign-off*. Run records are in
 ## Targets and results
 
 Each figure comes from the run named in the last column, built or checked at
-the commit given there. Run 026 rebuilt both levels from an empty build
-folder on the top's new outline of 1.591:1 and signed both off; its
-partition is the same, byte for byte, as run 024's. Paths and power that
+the commit given there. Run 028 (release 1.3) built both levels from a
+clean clone of commit 6d6fc01 into an empty build folder and signed both off
+under the release bars, and run 029 recorded the same build; its partition
+is the same, byte for byte, as runs 024 and 026, and its top is run 026's
+with the routed repair's setup margin at 25 ps in place of 10 ps. Paths and power that
 touch the SRAMs rest on their typical-only timing views and are estimates. Clock insertion and skew
 are flat, from the port to every sink with the partitions' insides
 included, at SS with derates unless FF is named.
 
 | target | limit | idg_part | idg_top | status | run, commit |
 |---|---|---|---|---|---|
-| `clk_core` setup (SS, 5% OCV, 30 ps) | >= 0 | +14.1 ps | +10.2 ps | met | 026, d0cfa24 |
-| hold (SS and FF, 8 ps) | >= 0 | +9.8 ps | +8.5 ps (FF, a scan link) | met | 026, d0cfa24 |
-| scan shift at 100 MHz, setup and hold | >= 0 | met | met | met | 026, d0cfa24 |
-| `clk_core` insertion | <= 595 ps | 178.8 to 223.5 ps alone | 479.1 to 553.9 ps (FF 310.1 to 360.6 ps) | met | 015, 73e1504 (partition); 026, d0cfa24 (top) |
-| `clk_core` skew over registers | <= 100 ps | 44.7 ps alone | 56.0 ps | met | 015, 73e1504 (partition); 026, d0cfa24 (top) |
-| `clk_core` skew over every register and macro pin | <= 100 ps | | 74.7 ps (FF 50.5 ps) | met | 026, d0cfa24 |
-| `clk_noc` insertion | reported | | 222.4 to 235.2 ps (FF 131.9 to 151.3 ps) | reported | 026, d0cfa24 |
-| `clk_noc` skew | <= 100 ps | | 12.8 ps (FF 19.5 ps) | met | 026, d0cfa24 |
-| clock slew at register pins (TT) | <= 60 ps | 31.2 ps | 34.2 ps | met | 026, d0cfa24 |
-| data slew (SS) | <= 320 ps | 252.9 ps | 274.0 ps | met | 026, d0cfa24 |
-| static IR drop, VDD and VSS | 1.0% / 2.0% | 0.48%, 0.96% | 1.11%, 1.08% | met | 026, d0cfa24 |
-| outline | 120.00 x 117.18 um / 1.60:1 +/- 0.03 within 181,100 um2 | 120.10 x 117.18 um | 536.11 x 336.96 um at 1.591:1, 180,648 um2 | met | 016, 2a824bd; 026, d0cfa24 |
-| pins: sides, order and pitch | the specification's pin tables | stream pins at 0.288 um | south row at 0.480 um in planned order, north at 0.288 um | met (top checked by `make handoff-pins`) | 026, d0cfa24 (check at 6ca2979) |
+| `clk_core` setup (SS, 5% OCV, 30 ps) | >= 0 | +14.1 ps | +27.0 ps | met | 028, 6d6fc01 |
+| hold (SS and FF, 8 ps) | >= 0 | +9.8 ps | +8.5 ps (FF, a scan link) | met | 028, 6d6fc01 |
+| scan shift at 100 MHz, setup and hold | >= 0 | met | met | met | 028, 6d6fc01 |
+| `clk_core` insertion | <= 595 ps | 178.8 to 223.5 ps alone | 478.9 to 554.1 ps (FF 310.0 to 360.5 ps) | met | 015, 73e1504 (partition); 028, 6d6fc01 (top) |
+| `clk_core` skew over registers | <= 100 ps | 44.7 ps alone | 56.1 ps | met | 015, 73e1504 (partition); 028, 6d6fc01 (top) |
+| `clk_core` skew over every register and macro pin | <= 100 ps | | 75.1 ps (FF 50.6 ps) | met | 028, 6d6fc01 |
+| `clk_noc` insertion | reported | | 222.4 to 235.2 ps (FF 131.9 to 151.3 ps) | reported | 028, 6d6fc01 |
+| `clk_noc` skew | <= 100 ps | | 12.8 ps (FF 19.5 ps) | met | 028, 6d6fc01 |
+| clock slew at register pins (TT) | <= 60 ps | 31.2 ps | 34.2 ps | met | 028, 6d6fc01 |
+| data slew (SS) | <= 320 ps | 252.9 ps | 270.2 ps | met | 028, 6d6fc01 |
+| static IR drop, VDD and VSS | 1.0% / 2.0% | 0.48%, 0.96% | 1.11%, 1.08% | met | 028, 6d6fc01 |
+| outline | 120.00 x 117.18 um / 1.60:1 +/- 0.03 within 181,100 um2 | 120.10 x 117.18 um | 536.11 x 336.96 um at 1.591:1, 180,648 um2 | met | 016, 2a824bd; 028, 6d6fc01 |
+| pins: sides, order and pitch | the specification's pin tables | stream pins at 0.288 um | south row at 0.480 um in planned order, north at 0.288 um | met (top checked by `make handoff-pins`) | 028, 6d6fc01 |
 | starting utilization | 53% | 53.9% | | met | 015, 73e1504 |
-| channels between partitions | <= 12 um | | 11.95 um | met | 026, d0cfa24 |
-| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7, M8 and M9 power only | met | 026, d0cfa24 |
-| SLVT share of instances | <= 28% | 12.3% | 23.9% | met | 026, d0cfa24 |
-| hold buffers | < 10% of cell area | 5.23% | 6.78% | met | 026, d0cfa24 |
-| DRC (deck) and LVS | no class beyond a stock block's | clean | clean | met | 026, d0cfa24 |
-| line and branch coverage | 90% | 99.8%, 98.5% | 98.4%, 95.7% | met | 026, d0cfa24 |
-| mutants killed | 85%, control mutants 70% | 29 of 30, control 20 of 20 | 29 of 30, control 20 of 20 | met | 026, d0cfa24 |
+| channels between partitions | <= 12 um | | 11.95 um | met | 028, 6d6fc01 |
+| routing layers | M1-M6 / M1-M7 | M1-M6 | M1-M7, M8 and M9 power only | met | 028, 6d6fc01 |
+| SLVT share of instances | <= 28% | 12.3% | 24.0% | met | 028, 6d6fc01 |
+| hold buffers | < 10% of cell area | 5.23% | 6.79% | met | 028, 6d6fc01 |
+| DRC (deck) and LVS | no class beyond a stock block's | clean | clean | met | 028, 6d6fc01 |
+| line and branch coverage | 90% | 99.8%, 98.5% | 98.4%, 95.7% | met | 028, 6d6fc01 |
+| mutants killed | 85%, control mutants 70% | 29 of 30, control 20 of 20 | 29 of 30, control 20 of 20 | met | 028, 6d6fc01 |
 | subgrid cycles (partition bench) | <= 8,192 | 8,192 | | met | 016, 2a824bd |
 | subgrid interval (top bench) | <= 2,048 | | 1,970 | met | 017, 72b4e1f |
 | TILE words per core cycle with LOAD | >= 0.759 | | 0.843 | met | 017, 72b4e1f |
-| cells | 26,000 / 17,000 planned | 21,124 synthesized, 26,017 routed | 38,061 synthesized, 97,070 routed | reported as is | 026, d0cfa24 |
-| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | met | 026, d0cfa24 |
-| sign-off under the release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | met | 027, 72522e2 |
+| cells | 26,000 / 17,000 planned | 21,124 synthesized, 26,017 routed | 38,061 synthesized, 96,806 routed | reported as is | 028, 6d6fc01 |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | met | 029, 6d6fc01 |
+| sign-off under the release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | met | 028, 6d6fc01 |
 
 ## Closed and open
 
-Both levels are signed off on the layout of run 026 (commit d0cfa24): the
-sign-off command gives SIGNOFF PASS at both with `--record` (recorded at
-72522e2), flat timing passes every row, our own checks and targets pass,
-and the pin check passes once its partition origin follows the wider core
-(6ca2979). The top's outline is now 536.11 x 336.96 um at
-1.591:1 inside the die-area goal: the core is 15 um wider than the
-partition row, the bank groups spread evenly over it, the spine is 21.87 um
-in place of 32.4 um, and the two nets' M5 straps stand half a pitch apart
-(runs 021 and 026). The specification states this outline, and the targets
-script holds the top to it. `signoff/pending` is empty.
+Both levels are signed off on the layout of release 1.3 (run 028): a clean
+clone of commit 6d6fc01, built into an empty folder, gives SIGNOFF PASS at
+both levels under the release bars, flat timing passes every row, our own
+checks and targets pass, and the hand-off load test and pin check pass;
+the record run on the same build (run 029) passes at both levels and wrote
+`runs/signoff.csv`. The top's setup is back to +27.0 ps (+10.2 ps in run
+026, +18.8 ps in run 019): the routed repair now keeps 25 ps in hand
+(9605dd1). The top's outline is 536.11 x 336.96 um at 1.591:1 inside the
+die-area goal: the core is 15 um wider than the partition row, the bank
+groups spread evenly over it, the spine is 21.87 um in place of 32.4 um,
+and the two nets' M5 straps stand half a pitch apart (runs 021 and 026).
+The specification states this outline, and the targets script holds the
+top to it. `signoff/pending` is empty.
 
-Release 1.2 (tag `v1.2`, run 027) rebuilt run 026's layout byte for byte
-from a clean clone of commit 72522e2 and passed the sign-off under its
-release bars at both levels, flat timing, our checks and targets, the
-hand-off load test and the pin check; it is the layout to take. Release 1.1
-(tag `v1.1`, run 025) is the layout of run 024, at 520.99 x 347.49 um, and
-release 1.0 (tag `v1.0`, run 023) that of run 022. The RTL is frozen at
-commit ff17898, the last change to `rtl/` and `designs/`.
+Release 1.3 (tag `v1.3`) is the layout to take. Release 1.2 (tag `v1.2`,
+run 027) is run 026's layout, release 1.1 (tag `v1.1`, run 025) run 024's
+at 520.99 x 347.49 um, and release 1.0 (tag `v1.0`, run 023) run 022's.
+The RTL is frozen at commit ff17898, the last change to `rtl/` and
+`designs/`.
 
-Thin margins: the partition's VSS drop is 0.96% against its 1.0% share,
-and the top's setup +10.2 ps and hold +8.5 ps. Weak points that no check
-covers are listed in *Gianyar-IDG checks outside sign-off*, section Known
-weaknesses.
+Thin margins: the partition's VSS drop is 0.96% against its 1.0% share
+(a trial with longer M5 straps, run 028, lowered VSS and raised VDD), and
+the top's hold is +8.5 ps at FF. Weak points that no check covers are
+listed in *Gianyar-IDG checks outside sign-off*, section Known weaknesses.
 
 ## Building and testing
 
