@@ -4,10 +4,9 @@ Top placement: routing congestion
 A trial global route of the placed top (``global_route -allow_congestion``
 with a 0.25 layer adjustment, not part of the stage) overflowed badly:
 
-::
-
-  [INFO GRT-9038] Overflow: 57794 tracks on 43812 gcell edges, 9147 edges short of tracks.
-  M6             2028470        873897           43.08%             3 /  0 / 29720
+The router's summary counted an overflow of 57,794 tracks on 43,812 gcell
+edges, 9,147 edges short of tracks. M6 had 2,028,470 tracks of resource
+with 873,897 in demand (43.08%) and 29,720 tracks of overflow.
 
 The overflow was horizontal, in the middle third of the die, over the bank
 pairs of groups 1 and 2 and in the corridor between them. Over the banks only

@@ -81,9 +81,8 @@ estimate puts 5.5 to 6.2% of the die above what detailed routing can fill.
 Detailed route
 --------------
 
-The first detailed route stopped at once::
-
-    [ERROR DRT-0073] No access point for u_part1/upd_sat[0] (idg_part). 396 pins have none
+The first detailed route stopped at once: the router found no access
+point for ``u_part1/upd_sat[0]`` (``idg_part``), and 396 pins had none.
 
 The partitions' origins are snapped to the M5 pitch (48 nm) only. The M3
 pins on the south edges of ``u_part1`` (x = 137.280 um) and ``u_part2``

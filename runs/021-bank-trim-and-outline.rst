@@ -1,5 +1,5 @@
 Run 021: bank clock trim on extracted wires, and three outline attempts
-======================================================================
+=======================================================================
 
 Bank clock trim
 ---------------
@@ -133,7 +133,7 @@ rows is almost unused.
    spread evenly over the core) widens each corridor between bank groups by
    about 4 um and takes logic out of the spine. It is as good as run 019 at
    placement and at the trial route, but after the clock tree the global
-   route stage's repair on the routed wires failed (RSZ-9930, taken back)
+   route stage's repair on the routed wires failed and was taken back
    and left -300.9 ps, with 8% of the die over what the detailed router can
    fill, worst at the spine's lower edge below the lane. With the spine at
    24.3 um (3b) the stage left -144.2 ps on the write data into

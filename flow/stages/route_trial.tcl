@@ -18,11 +18,11 @@ foreach {layers adjustment} $routing_layer_adjustments {
 tee -variable route_log "global_route -allow_congestion -verbose -guide_file $trial/route_trial.guide \
   -congestion_report_file $trial/route_trial_congestion.rpt"
 puts $route_log
+# The router's summary lines, picked by a hook of the tool's
+source tools/hooks/route_summary.tcl
 set route_file [open $trial/route_trial.rpt a]
-foreach line [split $route_log "\n"] {
-  if {[regexp {GRT-9038|GRT-9011|GRT-0018|^Total|^M[1-7] } $line]} {
-    puts $route_file $line
-  }
+foreach line [route_summary $route_log] {
+  puts $route_file $line
 }
 close $route_file
 
