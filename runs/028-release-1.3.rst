@@ -199,4 +199,10 @@ Other work of the same session
   adopted (runs.csv, 028-partition-vss-trial).
 
 CI (``.ci/run``) passed on clean clones with an empty HOME at commit
-9605dd1 in 13m32s and at 6d6fc01 in 13m54s.
+9605dd1 in 13m32s, at 6d6fc01 in 13m54s, at 6d95de9 in 13m19s and at
+4026d93 in 13m39s.
+
+Tag ``v1.3`` marks the commit that completes this record. After 6d6fc01
+the commits change documents, the sign-off record, and the trial route's
+report filter (moved into a hook), and nothing that the build or the
+sign-off reads.
