@@ -119,7 +119,8 @@ class Tile:
         return min(self.counters[name], (1 << COUNTER_BITS[name]) - 1)
 
     def holds(self, seq):
-        return seq_offset(seq, self.first) <= seq_offset(self.last, self.first)
+        """A range whose last lies behind its first in the window holds no sequence."""
+        return seq_offset(seq, self.first) < WINDOW and seq_offset(self.last, seq) < WINDOW
 
     def land(self, update):
         uw = update.uword - (self.ut >> 2)
