@@ -187,16 +187,21 @@ def workload():
     for n in range(STREAMS):
         case.sync(n)
         case.set_taper(n, spheroidal_taper())
+        case.mark(n)
+
+    # a dozen overlapping subgrids a stream in one tile, for the steady-state interval
     case.mark(TIN)
-    case.origin(0, 11, 96, 200)
-    for seq in range(12):
+    case.origin(0, 47, 96, 200)
+    for seq in range(48):
         case.subgrid(seq % 4, seq, case.offset(200), case.offset(96))
+
+    # the next tile's subgrids wait for its sweep
     case.mark(TIN)
-    case.origin(12, 19, 128, 232)
-    for seq in range(12, 20):
+    case.origin(48, 51, 128, 232)
+    for seq in range(48, 52):
         case.subgrid(seq % 4, seq, case.offset(232), case.offset(128))
     case.mark(TIN)
-    case.origin(20, 27, 160, 264)
+    case.origin(52, 55, 160, 264)
     return case
 
 

@@ -3,16 +3,19 @@
 // Top-level testbench of idg_top against the reference model's vectors
 module idg_top_tb;
 
-    localparam int SG_DEPTH = 12288;
+    localparam int SG_DEPTH = 32768;
     localparam int TIN_DEPTH = 16384;
     localparam int TOUT_DEPTH = 20480;
     localparam int COUNT_WORDS = 48;
     localparam int MARKS = 8;
     localparam int EXPECTED_MAX = 8;
-    localparam int HEADERS_MAX = 64;
+    localparam int HEADERS_MAX = 128;
+    localparam int STREAM_HEADERS_MAX = 32;
     localparam int TILE_WORDS = 4096;
     localparam int RESET_STEPS = 36;
     localparam int MISSES_SHOWN = 20;
+    localparam int STAGGER = 2048;
+    localparam int BLOCK_INTERVAL_MAX = 2048;
 
     localparam real NOC_PERIOD = 1.111;
     localparam real RESET_MIN = 17.8;
@@ -195,6 +198,8 @@ module idg_top_tb;
     bit sg_open [4] = '{0, 0, 0, 0};
     int headers = 0;
     longint header_cycle [HEADERS_MAX];
+    int stream_headers [4] = '{0, 0, 0, 0};
+    longint stream_header_cycle [4][STREAM_HEADERS_MAX];
 
     always @(posedge clk_core) begin
         for (int n = 0; n < 4; n++) begin
@@ -206,6 +211,10 @@ module idg_top_tb;
                 if (!sg_open[n] && beat[63:56] == TYPE_SUBGRID && headers < HEADERS_MAX) begin
                     header_cycle[headers] = core_cycle;
                     headers++;
+                end
+                if (!sg_open[n] && beat[63:56] == TYPE_SUBGRID && stream_headers[n] < STREAM_HEADERS_MAX) begin
+                    stream_header_cycle[n][stream_headers[n]] = core_cycle;
+                    stream_headers[n]++;
                 end
                 sg_open[n] = !beat[64];
                 sg_pos[n]++;
@@ -616,38 +625,81 @@ module idg_top_tb;
             @(posedge clk_noc);
     endtask
 
+    // Gridders start a quarter of a subgrid apart, as they run in steady
+    // state. A limit set now gives a header transfer two edges later, so
+    // each stream is let go that much ahead of its slot.
+    task automatic start_staggered();
+        sg_limit[0] = counts[0];
+        while (stream_headers[0] == 0)
+            @(posedge clk_core);
+        for (int n = 1; n < 4; n++) begin
+            while (core_cycle < stream_header_cycle[0][0] + STAGGER * n - 2)
+                @(posedge clk_core);
+            sg_limit[n] = counts[n];
+        end
+        while (stream_headers[3] == 0)
+            @(posedge clk_core);
+        $display("INFO first headers at %0d, %0d, %0d and %0d cycles from stream 0's",
+                 0, stream_header_cycle[1][0] - stream_header_cycle[0][0],
+                 stream_header_cycle[2][0] - stream_header_cycle[0][0],
+                 stream_header_cycle[3][0] - stream_header_cycle[0][0]);
+    endtask
+
+    // Steady state: each stream's mean interval between its own SUBGRID
+    // headers from its third on, once its capture queue has filled, and the
+    // block's interval from the four streams' rates summed
+    task automatic steady_interval(string figure, int per_stream);
+        real rate;
+        real mean;
+        real slowest;
+        rate = 0.0;
+        slowest = 0.0;
+        for (int n = 0; n < 4; n++) begin
+            if (stream_headers[n] < per_stream) begin
+                miss($sformatf("stream %0d: %0d subgrid headers, expected %0d",
+                               n, stream_headers[n], per_stream));
+                return;
+            end
+            mean = real'(stream_header_cycle[n][per_stream - 1] - stream_header_cycle[n][2])
+                 / real'(per_stream - 3);
+            $display("INFO stream %0d: %0.1f cycles between headers, third to %0d", n, mean, per_stream);
+            rate += 1.0 / mean;
+            if (mean > slowest)
+                slowest = mean;
+        end
+        $display("FIGURE %s %0d", figure, int'(1.0 / rate));
+        $display("FIGURE %s_stream_max %0d", figure, int'(slowest));
+        if (int'(1.0 / rate) > BLOCK_INTERVAL_MAX)
+            miss($sformatf("%s: a subgrid every %0d cycles, over %0d",
+                           figure, int'(1.0 / rate), BLOCK_INTERVAL_MAX));
+    endtask
+
     // runs
 
     task automatic run_workload();
         int span;
-        int shown;
+        int measured;
         power_on(40.0);
         sync_streams();
+        start_streams(0);
+        wait_streams();
         send_tin(mark(4, 1));
         wait_noc(200);
         send_tin(mark(4, 2));
 
-        // gridders start a quarter of a subgrid apart, as they run in steady state
-        for (int n = 0; n < 4; n++) begin
-            sg_limit[n] = counts[n];
-            wait_core(2048);
-        end
+        start_staggered();
         wait_streams();
         while (tiles_started < 1)
             @(posedge clk_noc);
         send_tin(counts[4]);
         wait_tiles_done(2);
 
-        if (headers < 17) begin
-            miss($sformatf("only %0d subgrid headers", headers));
-            return;
-        end
+        steady_interval("subgrid_interval", 12);
+        measured = headers < 48 ? headers : 48;
         span = 0;
-        for (int i = 5; i < headers; i++)
+        for (int i = 5; i < measured; i++)
             if (header_cycle[i] - header_cycle[i - 1] > span)
                 span = int'(header_cycle[i] - header_cycle[i - 1]);
-        shown = int'((header_cycle[headers - 1] - header_cycle[4]) / (headers - 5));
-        $display("FIGURE subgrid_interval %0d", shown);
         $display("FIGURE subgrid_interval_max %0d", span);
     endtask
 
@@ -964,7 +1016,11 @@ module idg_top_tb;
         real limit_us;
         if (!$value$plusargs("test=%s", name))
             name = "workload";
-        limit_us = name == "sequence" ? 400.0 : 120.0;
+        case (name)
+            "sequence": limit_us = 400.0;
+            "workload": limit_us = 250.0;
+            default: limit_us = 120.0;
+        endcase
         #(limit_us * 1000.0);
         miss($sformatf("watchdog: %s still running after %0.0f us", name, limit_us));
         finish_bench();
