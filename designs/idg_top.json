@@ -77,7 +77,8 @@
       "+test=noc_reset",
       "+test=reset_length +verilator+rand+reset+2",
       "+test=flush_rate",
-      "+test=load_length"
+      "+test=load_length",
+      "+test=order_entry"
     ]
   },
   "spec": "doc/specification.rst",

@@ -388,6 +388,42 @@ def flush_rate():
     return case
 
 
+def order_entry():
+    case = Case("order_entry", 19)
+    for n in range(STREAMS):
+        case.sync(n)
+
+    # Sequence 0 lands slowly on stream 3, apart from the rest, while 1 to 7
+    # finish and 8, 9 and 10 wait ahead of the window. Subgrid 16, of the
+    # next tile, follows 0 at full speed and enters the table when 8 finishes.
+    case.mark(TIN)
+    case.origin(0, 15, 0, 0)
+    case.subgrid(3, 0, 40, 0)
+    case.mark(3)
+    for seq in range(1, 16):
+        case.subgrid(seq % 3, seq, 1, 1)
+    case.subgrid(3, 16, 64, 0)
+    for n in range(STREAMS):
+        case.mark(n)
+    case.mark(TIN)
+    case.origin(16, 16, 0, 64)
+
+    # Sequence 17 lands slowly with 18 behind it on the same words, while 19
+    # to 24 finish. Subgrid 25, of the next tile, has its first update ready
+    # when 17 frees its table entry, at a word that tile [17, 24] holds too.
+    case.mark(TIN)
+    case.origin(17, 24, 64, 0)
+    case.subgrid(3, 17, 40, 96)
+    case.subgrid(0, 18, 40, 96)
+    for seq in range(19, 26):
+        case.subgrid(1 + (seq - 19) % 2, seq, 1, 64)
+    case.mark(TIN)
+    case.origin(25, 25, 64, 0)
+    case.mark(TIN)
+    case.origin(26, 26, 128, 0)
+    return case
+
+
 CASES = {
     "workload": workload,
     "origin": origin,
@@ -397,6 +433,7 @@ CASES = {
     "reset_length": reset_length,
     "flush_rate": flush_rate,
     "load_length": load_length,
+    "order_entry": order_entry,
 }
 
 

@@ -956,6 +956,45 @@ module idg_top_tb;
             miss($sformatf("flush at %0.3f words per core cycle", rate));
     endtask
 
+    // Sequence 0 lands slowly, so that 8, 9 and 10 enter the table one after
+    // another once it finishes, and 16 of the next tile enters behind 8.
+    // Then 17 lands more slowly still, so that 25, of the next tile, has its
+    // first update waiting at the head of its receive queue well before 17
+    // finishes. Each ORIGIN goes once the one before it has started, and the
+    // ORIGIN of [25, 25] only after 17 is done, so that no sweep competes
+    // with 25 for the lane.
+    task automatic run_order_entry();
+        power_on(40.0);
+        sync_streams();
+        send_tin(mark(4, 1));
+        wait_noc(200);
+        send_tin(mark(4, 2));
+        sg_gap[3] = 14;
+        sg_limit[3] = mark(3, 0);
+        for (int n = 0; n < 3; n++)
+            sg_limit[n] = mark(n, 0);
+        while (sg_pos[3] < mark(3, 0))
+            @(posedge clk_core);
+        sg_gap[3] = 0;
+        sg_limit[3] = mark(3, 1);
+        wait_streams();
+        sg_gap[3] = 18;
+        while (tiles_started < 1)
+            @(posedge clk_noc);
+        send_tin(mark(4, 3));
+
+        while (tiles_started < 2)
+            @(posedge clk_noc);
+        start_streams(-1);
+        wait_streams();
+        wait_core(9000);
+        send_tin(mark(4, 4));
+        while (tiles_started < 3)
+            @(posedge clk_noc);
+        send_tin(counts[4]);
+        wait_tiles_done(4);
+    endtask
+
     task automatic finish_bench();
         for (int j = 0; j < expected_count; j++)
             if (!expected_done[j] && !expected_optional[j])
@@ -1004,6 +1043,7 @@ module idg_top_tb;
             "reset_length": run_reset_length();
             "flush_rate": run_flush_rate();
             "load_length": run_load_length();
+            "order_entry": run_order_entry();
             default: miss({"unknown test ", test_name});
         endcase
         wait_noc(20);
@@ -1018,7 +1058,7 @@ module idg_top_tb;
             name = "workload";
         case (name)
             "sequence": limit_us = 400.0;
-            "workload": limit_us = 250.0;
+            "workload", "order_entry": limit_us = 250.0;
             default: limit_us = 120.0;
         endcase
         #(limit_us * 1000.0);
