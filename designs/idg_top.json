@@ -78,7 +78,8 @@
       "+test=reset_length +verilator+rand+reset+2",
       "+test=flush_rate",
       "+test=load_length",
-      "+test=order_entry"
+      "+test=order_entry",
+      "+test=range_behind"
     ]
   },
   "spec": "doc/specification.rst",

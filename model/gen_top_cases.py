@@ -424,6 +424,26 @@ def order_entry():
     return case
 
 
+def range_behind():
+    case = Case("range_behind", 20)
+    for n in range(STREAMS):
+        case.sync(n)
+    case.mark(TIN)
+    case.origin(0, 0, 0, 0)
+    case.subgrid(0, 0, 3, 3)
+
+    # [1, 0] holds no sequence, so subgrid 1 waits for [1, 1]
+    case.mark(TIN)
+    behind = case.origin(1, 0, 64, 64, case.load_words())
+    case.subgrid(1, 1, 3, 3)
+    case.mark(TIN)
+    case.origin(1, 1, 0, 0)
+    assert not any(behind.counters.values())
+    case.mark(TIN)
+    case.origin(2, 2, 128, 128)
+    return case
+
+
 CASES = {
     "workload": workload,
     "origin": origin,
@@ -434,6 +454,7 @@ CASES = {
     "flush_rate": flush_rate,
     "load_length": load_length,
     "order_entry": order_entry,
+    "range_behind": range_behind,
 }
 
 

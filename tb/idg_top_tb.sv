@@ -995,6 +995,29 @@ module idg_top_tb;
         wait_tiles_done(4);
     endtask
 
+    // The ORIGIN of [1, 1] waits a whole subgrid time after subgrid 1, which
+    // must not land while [1, 0] is current.
+    task automatic run_range_behind();
+        power_on(40.0);
+        sync_streams();
+        send_tin(mark(4, 1));
+        wait_noc(200);
+        sg_limit[0] = counts[0];
+        wait_streams();
+        send_tin(mark(4, 2));
+        while (tiles_started < 1)
+            @(posedge clk_noc);
+
+        sg_limit[1] = counts[1];
+        wait_streams();
+        wait_core(12000);
+        send_tin(mark(4, 3));
+        while (tiles_started < 2)
+            @(posedge clk_noc);
+        send_tin(counts[4]);
+        wait_tiles_done(3);
+    endtask
+
     task automatic finish_bench();
         for (int j = 0; j < expected_count; j++)
             if (!expected_done[j] && !expected_optional[j])
@@ -1044,6 +1067,7 @@ module idg_top_tb;
             "flush_rate": run_flush_rate();
             "load_length": run_load_length();
             "order_entry": run_order_entry();
+            "range_behind": run_range_behind();
             default: miss({"unknown test ", test_name});
         endcase
         wait_noc(20);
