@@ -79,7 +79,8 @@
       "+test=flush_rate",
       "+test=load_length",
       "+test=order_entry",
-      "+test=range_behind"
+      "+test=range_behind",
+      "+test=reset_skew"
     ]
   },
   "spec": "doc/specification.rst",

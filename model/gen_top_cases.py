@@ -444,6 +444,30 @@ def range_behind():
     return case
 
 
+def reset_skew():
+    case = Case("reset_skew", 22)
+    for n in range(STREAMS):
+        case.sync(n)
+    case.mark(TIN)
+    case.origin(0, 0, 200, 300)
+    case.subgrid(0, 0, case.offset(300), case.offset(200))
+    case.mark(TIN)
+    case.origin(1, 1, 240, 300)
+
+    # a core reset alone, then both pins together
+    case.model.core_reset()
+    case.model.clear()
+    for n in range(STREAMS):
+        case.mark(n)
+        case.sync(n)
+    case.mark(TIN)
+    case.origin(2, 2, 280, 300)
+    case.subgrid(0, 2, case.offset(300), case.offset(280))
+    case.mark(TIN)
+    case.origin(3, 3, 320, 300)
+    return case
+
+
 CASES = {
     "workload": workload,
     "origin": origin,
@@ -455,6 +479,7 @@ CASES = {
     "load_length": load_length,
     "order_entry": order_entry,
     "range_behind": range_behind,
+    "reset_skew": reset_skew,
 }
 
 

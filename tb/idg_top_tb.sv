@@ -674,6 +674,22 @@ module idg_top_tb;
                            figure, int'(1.0 / rate), BLOCK_INTERVAL_MAX));
     endtask
 
+    // Both pins low for 20 NoC periods, then released 40 ps apart across a
+    // clk_noc rising edge
+    task automatic release_across_noc_edge(bit noc_first);
+        rst_core_n = 1'b0;
+        rst_noc_n = 1'b0;
+        wait_noc(20);
+        #(NOC_PERIOD - 0.020);
+        if (noc_first)
+            rst_noc_n = 1'b1;
+        else
+            rst_core_n = 1'b1;
+        #0.040;
+        rst_core_n = 1'b1;
+        rst_noc_n = 1'b1;
+    endtask
+
     // runs
 
     task automatic run_workload();
@@ -1018,6 +1034,54 @@ module idg_top_tb;
         wait_tiles_done(3);
     endtask
 
+    task automatic run_reset_skew();
+        int statuses;
+
+        // power-on, rst_noc_n 20 ps ahead of a NoC edge and rst_core_n 20 ps after it
+        release_across_noc_edge(1'b1);
+        wait_noc(400);
+        if (status_count != 0)
+            miss($sformatf("%0d STATUS packets after both resets were released together",
+                           status_count));
+
+        // one subgrid lands
+        sync_streams();
+        send_tin(mark(4, 1));
+        wait_noc(200);
+        start_streams(0);
+        wait_streams();
+        send_tin(mark(4, 2));
+        wait_tiles_done(1);
+
+        // a core reset alone
+        statuses = status_count;
+        core_reset(40.0, 1'b0);
+        expect_status(statuses + 1, 400);
+        wait_noc(200);
+        if (status_count != statuses + 1)
+            miss($sformatf("%0d STATUS packets after one core reset alone",
+                           status_count - statuses));
+
+        // both again, rst_core_n first, and the block still works
+        statuses = status_count;
+        tin_resume = tin_pos;
+        release_across_noc_edge(1'b0);
+        wait_noc(400);
+        if (status_count != statuses)
+            miss($sformatf("%0d STATUS packets after both resets were released together",
+                           status_count - statuses));
+        for (int n = 0; n < 4; n++)
+            sg_limit[n] = mark(n, 0) + 1;
+        wait_streams();
+        wait_core(50);
+        send_tin(mark(4, 3));
+        wait_noc(200);
+        start_streams(-1);
+        wait_streams();
+        send_tin(counts[4]);
+        wait_tiles_done(2);
+    endtask
+
     task automatic finish_bench();
         for (int j = 0; j < expected_count; j++)
             if (!expected_done[j] && !expected_optional[j])
@@ -1068,6 +1132,7 @@ module idg_top_tb;
             "load_length": run_load_length();
             "order_entry": run_order_entry();
             "range_behind": run_range_behind();
+            "reset_skew": run_reset_skew();
             default: miss({"unknown test ", test_name});
         endcase
         wait_noc(20);
