@@ -80,7 +80,8 @@
       "+test=load_length",
       "+test=order_entry",
       "+test=range_behind",
-      "+test=reset_skew"
+      "+test=reset_skew",
+      "+test=rate"
     ]
   },
   "spec": "doc/specification.rst",

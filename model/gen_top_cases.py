@@ -468,6 +468,22 @@ def reset_skew():
     return case
 
 
+def rate():
+    case = Case("rate", 21)
+    for n in range(STREAMS):
+        case.sync(n)
+
+    # each stream on its own 9-word rows, none shared
+    case.mark(TIN)
+    case.origin(0, 47, 1024, 1024)
+    for seq in range(48):
+        stream = seq % 4
+        case.subgrid(stream, seq, 1025 + 36 * (stream % 2), 1024 + 32 * (stream // 2))
+    case.mark(TIN)
+    case.origin(48, 48, 1152, 1024)
+    return case
+
+
 CASES = {
     "workload": workload,
     "origin": origin,
@@ -480,6 +496,7 @@ CASES = {
     "order_entry": order_entry,
     "range_behind": range_behind,
     "reset_skew": reset_skew,
+    "rate": rate,
 }
 
 

@@ -1082,6 +1082,18 @@ module idg_top_tb;
         wait_tiles_done(2);
     endtask
 
+    task automatic run_rate();
+        power_on(40.0);
+        sync_streams();
+        send_tin(mark(4, 1));
+        wait_noc(200);
+        send_tin(counts[4]);
+        start_staggered();
+        wait_streams();
+        wait_tiles_done(1);
+        steady_interval("subgrid_interval_unaligned", 12);
+    endtask
+
     task automatic finish_bench();
         for (int j = 0; j < expected_count; j++)
             if (!expected_done[j] && !expected_optional[j])
@@ -1133,6 +1145,7 @@ module idg_top_tb;
             "order_entry": run_order_entry();
             "range_behind": run_range_behind();
             "reset_skew": run_reset_skew();
+            "rate": run_rate();
             default: miss({"unknown test ", test_name});
         endcase
         wait_noc(20);
@@ -1147,7 +1160,7 @@ module idg_top_tb;
             name = "workload";
         case (name)
             "sequence": limit_us = 400.0;
-            "workload", "order_entry": limit_us = 250.0;
+            "workload", "order_entry", "rate": limit_us = 250.0;
             default: limit_us = 120.0;
         endcase
         #(limit_us * 1000.0);
