@@ -3,7 +3,8 @@
 POPPY ?= poppy
 SIM_TOP_DIR := build/sim_top
 SIM_TOP_SEED ?= 1
-SIM_TOP_TESTS := workload origin sequence core_reset noc_reset reset_length flush_rate load_length
+SIM_TOP_TESTS := workload origin sequence core_reset noc_reset reset_length flush_rate load_length \
+	order_entry range_behind reset_skew rate
 SIM_TOP_PERIOD := 0.937
 
 # random start state for the reset length run, as Verilator's rand-reset gives it
