@@ -628,6 +628,15 @@ module idg_top_tb;
     // Gridders start a quarter of a subgrid apart, as they run in steady
     // state. A limit set now gives a header transfer two edges later, so
     // each stream is let go that much ahead of its slot.
+    // The first tile's sweep takes a lane slot a cycle for its 4,096 words.
+    // Streams start once it has ended, because the row passes that it holds
+    // up would break the stagger, and the block then takes about ten
+    // subgrids a stream to stagger anew. That is a tile change's cost, not
+    // the steady state.
+    task automatic wait_first_sweep();
+        wait_core(TILE_WORDS + 400);
+    endtask
+
     task automatic start_staggered();
         sg_limit[0] = counts[0];
         while (stream_headers[0] == 0)
@@ -694,13 +703,12 @@ module idg_top_tb;
 
     task automatic run_workload();
         int span;
-        int measured;
         power_on(40.0);
         sync_streams();
         start_streams(0);
         wait_streams();
         send_tin(mark(4, 1));
-        wait_noc(200);
+        wait_first_sweep();
         send_tin(mark(4, 2));
 
         start_staggered();
@@ -711,9 +719,8 @@ module idg_top_tb;
         wait_tiles_done(2);
 
         steady_interval("subgrid_interval", 12);
-        measured = headers < 48 ? headers : 48;
         span = 0;
-        for (int i = 5; i < measured; i++)
+        for (int i = 5; i < headers; i++)
             if (header_cycle[i] - header_cycle[i - 1] > span)
                 span = int'(header_cycle[i] - header_cycle[i - 1]);
         $display("FIGURE subgrid_interval_max %0d", span);
@@ -1086,7 +1093,7 @@ module idg_top_tb;
         power_on(40.0);
         sync_streams();
         send_tin(mark(4, 1));
-        wait_noc(200);
+        wait_first_sweep();
         send_tin(counts[4]);
         start_staggered();
         wait_streams();
