@@ -22,6 +22,7 @@ module top_tout_port (
 
     reg open;
     reg status_pending;
+    reg core_reset_known;
 
     wire transfer    = tout_valid && tout_ready;
     wire open_now    = transfer ? !tout_last : open;
@@ -31,14 +32,20 @@ module top_tout_port (
 
     assign fifo_read = !hold && slot_free && !send_status && fifo_count != 5'd0;
 
-    // A TILE stays open across a core reset, so that it can be closed after it
+    // Framing and STATUS
+    // A TILE stays open across a core reset, so that it can be closed after it. STATUS is
+    // owed only where the synchronized core reset rises while this side is out of reset,
+    // because the two pins pass separate synchronizers and a release of both would
+    // otherwise send STATUS on some releases and not on others.
     always @(posedge clk) begin
         if (!rst_n) begin
-            open           <= 1'b0;
-            status_pending <= 1'b0;
+            open             <= 1'b0;
+            status_pending   <= 1'b0;
+            core_reset_known <= 1'b1;
         end else begin
-            open <= open_now;
-            if (core_reset_seen)
+            open             <= open_now;
+            core_reset_known <= core_reset_seen;
+            if (core_reset_seen && !core_reset_known)
                 status_pending <= 1'b1;
             else if (!hold && slot_free && send_status && !open_now)
                 status_pending <= 1'b0;
