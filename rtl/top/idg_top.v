@@ -233,6 +233,7 @@ module idg_top (
     wire [43:0]   head_uword;
     wire [3:0]    head_last;
     wire [3:0]    head_pop;
+    wire [3:0]    second_follows;
     wire [3:0]    part_drop;
     wire [7:0]    part_sat;
 
@@ -262,13 +263,14 @@ module idg_top (
         .desc_take       (desc_take[0]),
         .desc_arrived    (desc_arrived[0]),
         .head_valid      (head_valid[0]),
-        .head_data       (head_data[255:0]),
         .head_mask       (head_mask[3:0]),
         .head_pol        (head_pol[1:0]),
         .head_v          (head_v[12:0]),
         .head_uword      (head_uword[10:0]),
         .head_last       (head_last[0]),
         .head_pop        (head_pop[0]),
+        .head_data       (head_data[255:0]),
+        .second_follows  (second_follows[0]),
         .drop_pulse      (part_drop[0]),
         .sat_pulse       (part_sat[1:0])
     );
@@ -299,13 +301,14 @@ module idg_top (
         .desc_take       (desc_take[1]),
         .desc_arrived    (desc_arrived[1]),
         .head_valid      (head_valid[1]),
-        .head_data       (head_data[511:256]),
         .head_mask       (head_mask[7:4]),
         .head_pol        (head_pol[3:2]),
         .head_v          (head_v[25:13]),
         .head_uword      (head_uword[21:11]),
         .head_last       (head_last[1]),
         .head_pop        (head_pop[1]),
+        .head_data       (head_data[511:256]),
+        .second_follows  (second_follows[1]),
         .drop_pulse      (part_drop[1]),
         .sat_pulse       (part_sat[3:2])
     );
@@ -336,13 +339,14 @@ module idg_top (
         .desc_take       (desc_take[2]),
         .desc_arrived    (desc_arrived[2]),
         .head_valid      (head_valid[2]),
-        .head_data       (head_data[767:512]),
         .head_mask       (head_mask[11:8]),
         .head_pol        (head_pol[5:4]),
         .head_v          (head_v[38:26]),
         .head_uword      (head_uword[32:22]),
         .head_last       (head_last[2]),
         .head_pop        (head_pop[2]),
+        .head_data       (head_data[767:512]),
+        .second_follows  (second_follows[2]),
         .drop_pulse      (part_drop[2]),
         .sat_pulse       (part_sat[5:4])
     );
@@ -373,13 +377,14 @@ module idg_top (
         .desc_take       (desc_take[3]),
         .desc_arrived    (desc_arrived[3]),
         .head_valid      (head_valid[3]),
-        .head_data       (head_data[1023:768]),
         .head_mask       (head_mask[15:12]),
         .head_pol        (head_pol[7:6]),
         .head_v          (head_v[51:39]),
         .head_uword      (head_uword[43:33]),
         .head_last       (head_last[3]),
         .head_pop        (head_pop[3]),
+        .head_data       (head_data[1023:768]),
+        .second_follows  (second_follows[3]),
         .drop_pulse      (part_drop[3]),
         .sat_pulse       (part_sat[7:6])
     );
@@ -419,6 +424,7 @@ module idg_top (
         .head_v             (head_v),
         .head_uword         (head_uword),
         .head_last          (head_last),
+        .second_follows     (second_follows),
         .head_pop           (head_pop),
         .grant              (grant),
         .tile_current       (tile_current),

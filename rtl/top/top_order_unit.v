@@ -2,9 +2,10 @@
 // Descriptors enter the eight-entry table in the window [expected, expected + 8), and a
 // per-partition fate queue records which entry, or none, owns each of that partition's
 // subgrids, so updates are matched by order rather than by sequence number. The rules of
-// eligibility are evaluated one cycle ahead for every queue head against state that can
-// only have moved in the head's favour since, and the acceptance cycle then picks the
-// tile sweep or the oldest eligible head.
+// eligibility are evaluated one cycle ahead for every queue head, and for the entry behind
+// it, against state that can only have moved in their favour since. The acceptance cycle
+// then picks the tile sweep or the oldest eligible head, and a queue can be served in
+// successive cycles.
 module top_order_unit (
     input  wire         clk,
     input  wire         rst_n,
@@ -23,6 +24,7 @@ module top_order_unit (
     input  wire [51:0]  head_v,
     input  wire [43:0]  head_uword,
     input  wire [3:0]   head_last,
+    input  wire [3:0]   second_follows,
     output wire [3:0]   head_pop,
     output wire [3:0]   grant,
 
@@ -89,14 +91,24 @@ module top_order_unit (
     reg  [7:0]  in_range;
     reg  [7:0]  blocking;
     reg  [15:0] tile_span;
+    reg         tile_empty;
+    reg  [15:0] entry_lead;
+    reg  [15:0] entry_lag;
 
+    // Range of the current tile
+    // A range whose last lies behind its first in the window holds no sequence. In any
+    // other range, a sequence lies within first and last exactly when neither distance
+    // to them reaches 2^15, which takes two subtractions side by side.
     always @(*) begin
-        tile_span = tile_last - tile_first;
+        tile_span  = tile_last - tile_first;
+        tile_empty = tile_span[15];
         for (j = 0; j < 8; j = j + 1) begin
             live[j]        = entry_valid[j] && !entry_passed[j];
             at_expected[j] = live[j] && entry_offset[j] == 3'd0;
             blocking[j]    = live[j] && !entry_closed[j];
-            in_range[j]    = (entry_seq[j] - tile_first) <= tile_span;
+            entry_lead     = entry_seq[j] - tile_first;
+            entry_lag      = tile_last - entry_seq[j];
+            in_range[j]    = !tile_empty && !entry_lead[15] && !entry_lag[15];
         end
         for (i = 0; i < 8; i = i + 1) begin
             present[i] = 1'b0;
@@ -114,9 +126,12 @@ module top_order_unit (
                 older[i][j] = live[i] && live[j] && entry_offset[i] < entry_offset[j];
     end
 
+    // These terms describe an entry only from the second cycle after it was entered, so
+    // entry_new holds its queue heads back for the first.
     reg  [7:0]  rule_a_q;
     reg  [7:0]  older_q [0:7];
     reg  [7:0]  in_range_q;
+    reg  [7:0]  entry_new;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -137,76 +152,123 @@ module top_order_unit (
     reg  [11:0] history_word [1:4];
 
     // Eligibility, one cycle ahead
-    reg  [3:0]  eligible;
-    reg  [3:0]  discard;
-    reg  [3:0]  in_tile;
-    reg  [11:0] head_word  [0:3];
-    reg  [10:0] head_place [0:3];
+    // Each queue's head is judged, and so is the entry behind it where that entry is
+    // the next word of the head's row. Rule (b) for the entry behind reuses the head's
+    // compares against the table, because its place in any rectangle is one word past
+    // the head's.
+    reg  [7:0]  eligible;
+    reg  [7:0]  discard;
+    reg  [7:0]  in_tile;
+    reg  [11:0] cand_word  [0:7];
+    reg  [10:0] cand_place [0:3];
     reg  [10:0] cover_place;
     reg  [2:0]  head_entry [0:3];
     reg  [3:0]  head_older [0:3];
     reg         start_seen;
 
     reg  [3:0]  fate_entry_head;
+    reg  [2:0]  entry;
+    reg  [1:0]  pol;
+    reg  [12:0] v;
+    reg  [10:0] uword;
     reg  [13:0] tile_dv;
     reg  [11:0] tile_du;
     reg  [13:0] cover_dv;
     reg  [11:0] cover_du;
+    reg         covered_row;
+    reg         progress_at;
+    reg         progress_past;
     reg         rule_b_block;
+    reg         rule_b_next;
     reg         rule_c_hit;
     reg         rule_d_hit;
     reg         swept;
+    reg         owned;
+    reg         follows;
+    reg  [7:0]  entry_terms;
 
     always @(*) begin
         for (h = 0; h < 4; h = h + 1) begin
             fate_entry_head = fate_entry[{h[1:0], fate_read[h]}];
-            head_entry[h]   = fate_entry_head[2:0];
+            entry           = fate_entry_head[2:0];
+            head_entry[h]   = entry;
 
-            tile_dv      = {1'b0, head_v[13*h +: 13]} - {2'b00, tile_vt};
-            tile_du      = {1'b0, head_uword[11*h +: 11]} - {2'b00, tile_ut4};
-            in_tile[h]    = tile_dv < 14'd64 && tile_du < 12'd16;
-            head_word[h]  = {head_pol[2*h +: 2], tile_dv[5:0], tile_du[3:0]};
-            swept         = !in_tile[h] || !sweeping || head_word[h] < sweep_word;
+            // table terms that both verdicts share
+            owned          = fate_count[h] != 3'd0;
+            entry_terms[h] = !start_seen && !entry_new[entry] && rule_a_q[entry]
+                             && tile_current && !tile_aborted && in_range_q[entry];
 
             // rule b: older entries covering the word must have passed it
             // Both sides are placed in the entry's own 32 x 9 word rectangle, where
-            // their order is that of (polarization, v, uword).
+            // their order is that of (polarization, v, uword). The next word of the row
+            // is blocked where the head's word is the last the entry has passed, or lies
+            // just left of its rectangle.
+            pol           = head_pol[2*h +: 2];
+            v             = head_v[13*h +: 13];
+            uword         = head_uword[11*h +: 11];
             rule_b_block  = 1'b0;
-            head_place[h] = 11'd0;
+            rule_b_next   = 1'b0;
+            cand_place[h]   = 11'd0;
             for (j = 0; j < 8; j = j + 1) begin
-                cover_dv    = {1'b0, head_v[13*h +: 13]} - {2'b00, entry_v0[j]};
-                cover_du    = {1'b0, head_uword[11*h +: 11]} - {2'b00, entry_uw_low[j]};
-                cover_place = {head_pol[2*h +: 2], cover_dv[4:0], cover_du[3:0]};
-                if (head_entry[h] == j[2:0])
-                    head_place[h] = cover_place;
-                if (blocking[j] && older_q[j][head_entry[h]]
-                        && cover_dv < 14'd32
-                        && (cover_du < 12'd8 || (cover_du == 12'd8 && entry_wide[j]))
-                        && !(entry_started[j] && entry_progress[j] >= cover_place))
+                cover_dv      = {1'b0, v} - {2'b00, entry_v0[j]};
+                cover_du      = {1'b0, uword} - {2'b00, entry_uw_low[j]};
+                cover_place   = {pol, cover_dv[4:0], cover_du[3:0]};
+                covered_row   = blocking[j] && older_q[j][entry] && cover_dv < 14'd32;
+                progress_at   = entry_started[j] && entry_progress[j] == cover_place;
+                progress_past = entry_started[j] && entry_progress[j] >= cover_place;
+                if (entry == j[2:0])
+                    cand_place[h] = cover_place;
+                if (covered_row && (cover_du < 12'd8 || (cover_du == 12'd8 && entry_wide[j]))
+                        && !progress_past)
                     rule_b_block = 1'b1;
+                if (covered_row && (cover_du == 12'hFFF
+                        || ((cover_du < 12'd7 || (cover_du == 12'd7 && entry_wide[j]))
+                            && !(progress_past && !progress_at))))
+                    rule_b_next = 1'b1;
             end
 
-            // rules c and d: words of the last three slots, bank of the fourth back
+            // rules c to e of the head
+            tile_dv         = {1'b0, v} - {2'b00, tile_vt};
+            tile_du         = {1'b0, uword} - {2'b00, tile_ut4};
+            in_tile[2*h]    = tile_dv < 14'd64 && tile_du < 12'd16;
+            cand_word[2*h]  = {pol, tile_dv[5:0], tile_du[3:0]};
+            swept           = !in_tile[2*h] || !sweeping || cand_word[2*h] < sweep_word;
             rule_c_hit = 1'b0;
             for (g = 1; g < 4; g = g + 1)
-                if (history_written[g - 1] && history_word[g] == head_word[h])
+                if (history_written[g - 1] && history_word[g] == cand_word[2*h])
                     rule_c_hit = 1'b1;
-            rule_d_hit = history_written[2] && history_word[3][3:0] == head_word[h][3:0];
+            rule_d_hit = history_written[2] && history_word[3][3:0] == cand_word[2*h][3:0];
 
-            discard[h] = head_valid[h] && fate_count[h] != 3'd0
-                         && (fate_entry_head[3] || entry_cut[head_entry[h]]);
-            eligible[h]    = head_valid[h] && fate_count[h] != 3'd0 && !discard[h]
-                         && !start_seen
-                         && rule_a_q[head_entry[h]]
-                         && !rule_b_block
-                         && !(in_tile[h] && (rule_c_hit || rule_d_hit))
-                         && tile_current && !tile_aborted && in_range_q[head_entry[h]] && swept;
+            discard[2*h]  = head_valid[h] && owned && (fate_entry_head[3] || entry_cut[entry]);
+            eligible[2*h] = head_valid[h] && owned && !discard[2*h] && entry_terms[h]
+                            && !rule_b_block && !(in_tile[2*h] && (rule_c_hit || rule_d_hit)) && swept;
+
+            // rules c to e of the entry behind, one word past the head
+            follows            = second_follows[h] && !head_last[h];
+            tile_du            = tile_du + 12'd1;
+            in_tile[2*h + 1]   = tile_dv < 14'd64 && tile_du < 12'd16;
+            cand_word[2*h + 1] = {pol, tile_dv[5:0], tile_du[3:0]};
+            swept           = !in_tile[2*h + 1] || !sweeping || cand_word[2*h + 1] < sweep_word;
+            rule_c_hit = 1'b0;
+            for (g = 1; g < 4; g = g + 1)
+                if (history_written[g - 1] && history_word[g] == cand_word[2*h + 1])
+                    rule_c_hit = 1'b1;
+            rule_d_hit = history_written[2] && history_word[3][3:0] == cand_word[2*h + 1][3:0];
+
+            discard[2*h + 1]  = follows && owned && (fate_entry_head[3] || entry_cut[entry]);
+            eligible[2*h + 1] = follows && owned && !discard[2*h + 1] && entry_terms[h]
+                                && !rule_b_next
+                                && !(in_tile[2*h + 1] && (rule_c_hit || rule_d_hit)) && swept;
         end
+
         for (h = 0; h < 4; h = h + 1)
             for (g = 0; g < 4; g = g + 1)
                 head_older[g][h] = older_q[head_entry[g]][head_entry[h]];
     end
 
+    // Registered verdicts
+    // After a pop the verdict of the entry that was behind the head stands, with its
+    // word and place one past the head's.
     reg  [3:0]  eligible_q;
     reg  [3:0]  discard_q;
     reg  [3:0]  in_tile_q;
@@ -214,33 +276,31 @@ module top_order_unit (
     reg  [10:0] place_q [0:3];
     reg  [7:0]  entry_select_q [0:3];
     reg  [3:0]  head_older_q [0:3];
-    reg  [3:0]  popped_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            eligible_q     <= 4'd0;
+            eligible_q <= 4'd0;
             discard_q  <= 4'd0;
-            popped_q   <= 4'd0;
             start_seen <= 1'b0;
         end else begin
-            eligible_q     <= eligible;
-            discard_q  <= discard;
-            popped_q   <= head_pop;
+            for (h = 0; h < 4; h = h + 1) begin
+                eligible_q[h] <= head_pop[h] ? eligible[2*h + 1] : eligible[2*h];
+                discard_q[h]  <= head_pop[h] ? discard[2*h + 1] : discard[2*h];
+            end
             start_seen <= sweep_start;
         end
-        in_tile_q <= in_tile;
         for (h = 0; h < 4; h = h + 1) begin
-            word_q[h]         <= head_word[h];
-            place_q[h]        <= head_place[h];
+            in_tile_q[h]      <= head_pop[h] ? in_tile[2*h + 1] : in_tile[2*h];
+            word_q[h]         <= head_pop[h] ? cand_word[2*h + 1] : cand_word[2*h];
+            place_q[h]        <= head_pop[h] ? {cand_place[h][10:4], cand_place[h][3:0] + 4'd1}
+                                             : cand_place[h];
             entry_select_q[h] <= 8'd1 << head_entry[h];
             head_older_q[h]   <= head_older[h];
         end
     end
 
     // Acceptance
-    // A head popped in the last cycle has been replaced, so its registered verdict is void.
-    wire [3:0] fresh     = ~popped_q;
-    wire [3:0] candidate = eligible_q & fresh & {4{!noc_abort}};
+    wire [3:0] candidate = eligible_q & {4{!noc_abort}};
     reg  [3:0] winner;
 
     always @(*) begin
@@ -254,7 +314,7 @@ module top_order_unit (
 
     assign sweep_grant = sweep_request && !(history_written[3] && history_word[4][3:0] == sweep_word[3:0]);
     assign grant       = winner & {4{!sweep_grant}};
-    assign head_pop    = grant | (discard_q & fresh);
+    assign head_pop    = grant | discard_q;
 
     reg  [11:0] grant_word;
     reg  [10:0] grant_place;
@@ -275,7 +335,7 @@ module top_order_unit (
                 grant_last  = grant_last | head_last[h];
                 grant_entry = grant_entry | entry_select_q[h];
             end
-            if (discard_q[h] && fresh[h] && head_last[h])
+            if (discard_q[h] && head_last[h])
                 discard_last_entry = discard_last_entry | entry_select_q[h];
         end
     end
@@ -347,7 +407,9 @@ module top_order_unit (
     // timer of 65,536 cycles does not notice; the entry at expected is taken as it is.
     reg  [15:0] retire_timer;
     reg         timer_wait;
-    wire        expected_in_tile = (expected - tile_first) <= tile_span;
+    wire [15:0] expected_depth   = expected - tile_first;
+    wire [15:0] expected_left    = tile_last - expected;
+    wire        expected_in_tile = !tile_empty && !expected_depth[15] && !expected_left[15];
     wire        timer_run        = timer_wait && !(|at_expected);
 
     always @(posedge clk) begin
@@ -381,7 +443,7 @@ module top_order_unit (
         if (!rst_n)
             expected_past_last <= 1'b0;
         else
-            expected_past_last <= past_last != 16'd0 && past_last < 16'h8000;
+            expected_past_last <= tile_empty || (past_last != 16'd0 && past_last < 16'h8000);
     end
 
     always @(posedge clk) begin
@@ -457,6 +519,13 @@ module top_order_unit (
                 end
             end
         end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            entry_new <= 8'd0;
+        else
+            entry_new <= enter ? 8'd1 << free_entry : 8'd0;
     end
 
     // Offsets follow expected: down by one as it steps, anew from the first sequence
