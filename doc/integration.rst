@@ -298,8 +298,12 @@ interface*, section Resets, states. Nothing in the hardware enforces this
 length, so the chip's reset controller must.
 
 At power-on both pins are asserted together with both clocks running and
-released together, and no STATUS packet follows. A reset of one domain alone
-does the following (*Gianyar-IDG interface*, section Resets).
+released together, and no STATUS packet follows. The two resets count as
+together when the pins fall within one ``clk_noc`` period of each other,
+whatever the order and spacing of their release, and a core reset counts as
+alone when ``rst_noc_n`` stays high from the fall of ``rst_core_n`` until its
+STATUS has left. After any other overlap the chip must accept one STATUS or
+none. Each case does the following (*Gianyar-IDG interface*, section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +319,7 @@ does the following (*Gianyar-IDG interface*, section Resets).
        ``tout_valid`` within 3 NoC edges, discards ``tin_`` words already
        accepted and the rest of an open ``tin_`` packet, closes an open TILE
        with one all-zero word with ``tout_last``, and then sends one STATUS.
+       A second core reset before that STATUS has left gives no second one.
      - Send a new ORIGIN, since nothing lands until one arrives. Start each
        stream with a one-beat packet of an unlisted type, because each
        partition discards beats through the first ``last`` after reset.

@@ -430,13 +430,16 @@ bits          field
 
 ORIGIN (type 0x10): bits 231:216 first sequence number, 215:200 last sequence
 number, 199:188 tile origin ``vt``, 187:176 tile origin ``ut`` (bits 177:176
-are ignored and taken as zero), bit 175 LOAD. The length is 4096 with LOAD and
-0 without. With LOAD, 4096 grid words follow in tile word order. A packet of
+are ignored and taken as zero), bit 175 LOAD. A range whose last lies behind
+its first in the window of 2^15 holds no sequence (first 1 and last 0, for
+example). The length is 4096 with LOAD and 0 without. With LOAD, 4096 grid words follow in tile word order. A packet of
 another type or length is dropped through ``last`` and counted. A LOAD whose
 ``last`` comes before the 4096th word is completed with zero words and counted
 as dropped; beats after the 4096th word, or after a header without LOAD, are
 dropped through ``last`` and counted. A drop found in a LOAD's payload counts
-in the tile that the LOAD belongs to, and the sweep of a LOAD cut short
+in the tile that the LOAD belongs to. A LOAD whose header has ``tin_last``
+has no payload, and its drop counts in the tile that is current when the
+header is taken. The sweep of a LOAD cut short
 completes with zeros without waiting for more tile-in words. An ORIGIN that
 arrives while another is pending replaces it.
 
@@ -458,6 +461,7 @@ bits          field (TILE header)
 95:80         dropped sequence numbers (descriptors behind the window or repeated, and subgrids cut by an abort)
 79:64         retired sequence numbers
 63:48         partition saturations (pulses on ``upd_sat``, both bits)
+47:3          zero
 2             LOAD of this tile was aborted by a NoC reset
 1             the previous TILE was cut short by a NoC reset
 0             this tile was cut by an abort (landing stopped)
@@ -527,11 +531,13 @@ Tile sequencing
 
 After a core reset there is no tile and nothing lands. An ORIGIN becomes
 pending. It starts its sweep once no tile is current, or the current tile is
-aborted, or every sequence up to the current tile's last has finished, been
-dropped or been retired, and the lane is empty. At the start of the sweep:
+aborted, or the current tile holds no sequence, or every sequence up to the
+current tile's last has finished, been dropped or been retired, and the lane
+is empty. At the start of the sweep:
 
 1. the TILE header of the outgoing tile, with its counters, is sent if a tile
-   was current, and the counters restart;
+   was current, and the counters restart. If no tile was current, the sweep
+   sends nothing;
 2. the new tile becomes current, with origin and range from the ORIGIN. If no
    tile was current, ``expected`` becomes the first sequence number.
    Otherwise it moves forward to the first if it is behind it; the skipped
@@ -557,6 +563,12 @@ Both reset pins are asserted asynchronously and released through a
 synchronizer in their own domain. Each pin is also synchronized, for
 assertion and release, into the other domain.
 
+A core reset is alone when ``rst_noc_n`` stays high from the fall of
+``rst_core_n`` until its STATUS has left. The two resets are together when
+the pins fall within one ``clk_noc`` period of each other, whatever the
+order and spacing of their release. After any other overlap, one STATUS or
+none may follow.
+
 * Core reset alone. Every ``sgN_ready`` is low from the fourth core edge after
   ``rst_core_n`` falls. The core logic, partitions included, clears: descriptors,
   tile state, ``expected`` and counters are lost, and the banks keep stale
@@ -578,9 +590,10 @@ assertion and release, into the other domain.
   running sweep has ended. The tile is aborted even when no subgrid was cut.
   Bit 1 is set only for TILE words that were still in the core or in the
   FIFO when the reset came.
-* Both together clear everything. Exactly one STATUS follows each core reset
-  alone, and none follows a release of both resets together, power-on
-  included.
+* Both together clear everything. A core reset alone is followed by one
+  STATUS. A STATUS that has not yet left also stands for a later core reset,
+  so two core resets before it leaves give one STATUS. None follows a release
+  of both resets together, power-on included.
 
 The tile-in port's framing registers (``u_tin_port``) cannot be seen at the
 ports, but an ORIGIN or LOAD that follows a reset depends on them. They take

@@ -127,7 +127,14 @@ What the models leave out
 -------------------------
 
 * Sequence numbers do not wrap and there are only three of them. The
-  2^15 window comparison is not modelled.
+  2^15 window comparison is not modelled, and no ORIGIN carries a range
+  whose last lies behind its first.
+* The message model decides eligibility on the unit's state in the same
+  step. The RTL registers the terms that describe a table entry, so in the
+  first cycle after an entry is entered they still describe the slot's
+  previous occupant, and the RTL holds that entry's queue heads back for
+  the cycle. No model covers that cycle. The top bench's ``order_entry``
+  run does.
 * A partition holds one subgrid, not three, and the window has 2 entries,
   not 8. With two entries a descriptor is still held ahead of the window
   (sequence 2 with ``expected`` at 0). Models with two subgrids per partition
