@@ -109,10 +109,14 @@ flow runs are recorded in ``runs/``.
        needs 9/32 = 0.281, so a subgrid took 8,704 cycles and the block
        2,176.
      - The update channel is credit-based, with a 4-entry receive queue per
-       partition at the top and 4 credits, one per cycle of the loop.
-     - partition bench workload and stall, top bench workload with unaligned
-       offsets (``subgrid_cycles`` at most 8,192, ``subgrid_interval`` at
-       most 2,048)
+       partition at the top and 4 credits, which carry up to 0.67 updates per
+       cycle from one partition. The ordering unit judges each queue's head,
+       and the next word of its row behind it, a cycle ahead, so that it
+       serves a queue in successive cycles.
+     - partition bench workload and stall, top bench workload with
+       overlapping unaligned offsets and rate with unaligned offsets
+       (``subgrid_cycles`` at most 8,192, ``subgrid_interval`` at most
+       2,048 in steady state)
      - passed
    * - R8
      - moderate
