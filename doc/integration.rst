@@ -26,6 +26,15 @@ stood in the pin placer's order. Figures from earlier runs stand where run
 028 did not move them (the chain lengths, the banks' clock trim, which runs
 ahead of the repair).
 
+Release 1.3's top has the RTL from before the mends of run 030, and so
+four faults that the chip must allow for: an update can be accepted against
+the ordering rules in the cycle after its descriptor enters the table, a
+range whose last lies behind its first holds every sequence, a release of
+both resets together can send a STATUS, and at unaligned offsets the block
+takes a subgrid every 2,065 cycles in place of 2,048. *Gianyar-IDG
+interface* and the Resets section below describe the mended RTL (commit
+ca82f52), whose top is not yet laid out to sign-off (run 030).
+
 Views
 -----
 

@@ -261,10 +261,13 @@ copy of run 017's top netlist with one flop of chain 80 clocked from a
 Mutants that survive
 --------------------
 
-The sign-off command's mutant check passes at both levels. The figures below
-are from the ``ci-bench`` commands of ``mk/ci.mk``, run with ``-j 4`` on
-2026-12-24 on the sources of commit 9f3c462, with the coverage check in the
-same run. The partition's command took 94 s and the top's 485 s.
+The sign-off command's mutant check passes at both levels. The partition's
+figures below are from the ``ci-bench`` commands of ``mk/ci.mk``, run with
+``-j 4`` on 2026-12-24 on the sources of commit 9f3c462, with the coverage
+check in the same run (94 s). The top's are from the same command on the
+sources of run 030, whose bench has twelve runs (328 s for the mutants). The
+mutants are drawn from the RTL, so that run drew another set than the one
+before.
 
 .. list-table::
    :header-rows: 1
@@ -280,10 +283,11 @@ same run. The partition's command took 94 s and the top's 485 s.
      - 99.8%, 98.5%
      - the reorder buffer's read order
    * - top
-     - 29 of 30 caught, 1 proved equivalent
+     - 28 of 30 caught
      - 20 of 20 caught, 2 proved equivalent
-     - 98.4%, 95.7%
-     - ``u_tin_port.loading`` reset to 1
+     - 98.4%, 95.8%
+     - ``u_tin_port.loading`` reset to 1, and the output scaler's shift
+       clamped to 1 where it should be 0
 
 Before the two new checks, three mutants survived, each argued to be unseen
 at every port.
@@ -304,6 +308,16 @@ at every port.
    * - top, bank 1
      - the chip enable is stuck at 1
      - caught by sign-off's bench (run ``test=flush_rate``)
+
+Output scaler. In run 030 the top's mutant check drew a mutant in the partition's output
+scaler that sets the shift amount to 1 where the clamp for a SCALE far below
+the data's range sets it to 0. It survives because the two amounts give the
+same output. The scaler forms ``(Y << a) >> WIDTH`` from a ``WIDTH``-bit
+signed ``Y``, so for ``a`` of 0 and of 1 the kept field is ``Y`` shifted
+right by ``WIDTH`` or ``WIDTH - 1`` bits, which is 0 or -1 for every ``Y``,
+and the rounding (add 1, drop the lowest bit) turns both into 0, with no
+saturation. The mutant is thus equivalent to the design. We found this by
+reading the RTL, and no run was made for it.
 
 Reorder buffer. The mutant changes when ``reversed`` toggles, never the
 address that it selects. The position counts up by one in every cycle with
@@ -351,7 +365,7 @@ runs (``make sim-top-TEST``), and CI runs the three reset tests
 (``ci-registers``). In a scratch copy of the RTL with ``loading`` reset to 1
 the check stopped the runs ``workload``, ``core_reset``, ``noc_reset`` and
 ``reset_length`` at the first release of both resets (40 ns, and 17.8 ns in
-``reset_length``). On the real RTL all eight runs pass, and ``reset_length``
+``reset_length``). On the real RTL all twelve runs pass, and ``reset_length``
 checks the registers after 13 NoC resets alone, 13 core resets alone and 14
 together.
 
@@ -366,7 +380,7 @@ rule. With the enable stuck at 1 in a scratch copy of the RTL, the runs
 ``workload``, ``flush_rate``, ``core_reset`` and ``reset_length`` stopped at
 the fifth edge (4.217 ns), where the read of the first edge had no write and
 the bank was still enabled. On
-the real RTL all eight top runs pass in the simulator and in sign-off's bench,
+the real RTL all twelve top runs pass in the simulator and in sign-off's bench,
 and the top's four-state check passes on the RTL and on synthesized netlists
 of an earlier build, as do the runs ``workload``, ``core_reset`` and
 ``reset_length`` on those netlists from a random start. Sign-off's gate
@@ -991,6 +1005,30 @@ third is covered by the scan trace, as each says.
   clock pin of one flop of chain 80 moved onto a ``clk_noc`` leaf, the trace
   stopped with "chain 80 is clocked by ['clk_core', 'clk_noc']". Entry from a
   flop of the same clock is allowed and is not checked further.
+
+The next concern the top bench's runs for the ordering unit, the STATUS
+rule and the subgrid rate, and were found while the runs were written and
+by reasoning. None is covered by a further check.
+
+* ``order_entry`` shows the entry fault only while an update already waits
+  at its receive-queue head in the cycle its descriptor enters the table.
+  On the RTL of release 1.3 the first part failed for idle gaps of 12 to 18 cycles
+  before each payload beat of sequence 0 and passed at 10 and 11, and the
+  second part failed for gaps of 12 to 22. The run uses 14 and 18, so a
+  mend that narrows the window without closing it could pass. That the
+  update waits at the head is worked out from the partition's timing, not
+  seen at a port.
+* ``reset_skew`` releases the two pins 40 ps apart across one ``clk_noc``
+  edge, ``rst_noc_n`` first at power-on and ``rst_core_n`` first at a later
+  release. It does not sweep the offset, and the second order passed on the
+  RTL of release 1.3 too.
+* ``workload`` and ``rate`` fail at any figure over 2,048 after rounding.
+  Both start the streams once the first tile's sweep has ended. A tile
+  change while the streams run stalls the partitions unequally, and the
+  block then takes about ten subgrids a stream to stagger anew (run 030).
+  No check bounds that cost, and ``subgrid_interval_max`` does not show it,
+  because the partitions take their next headers into the capture queues
+  early.
 
 The next were found by reading the layout scripts; neither changes a
 figure that sign-off reads, and neither is covered by a check.
