@@ -53,3 +53,12 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 028-release-1.3,2026-12-25,idg_top,SIGNOFF PASS (release),27.0,0,8.5,none short at global route,0,14554,6d6fc01,routed repair's setup margin 25 ps; flat setup +28.1 ps; flat skew over every pin 75.1 ps; hold buffers 6.79%; targets pass; hand-off check and pin check pass
 029-record,2026-12-25,idg_part,SIGNOFF PASS (recorded),14.1,0,9.8,0,0,4255,6d6fc01,record run on run 028's build
 029-record,2026-12-25,idg_top,SIGNOFF PASS (recorded),27.0,0,8.5,none short at global route,0,14554,6d6fc01,record run on run 028's build
+030-release-1.3-rebuild,2026-12-25,idg_top,top_finish,25.6,0,10.2,none short at global route,0,not recorded,c2dd68e,release 1.3's RTL rebuilt from an empty folder to compare: ECO stage equal to run 028 (+25.63 ps and +10.17 ps)
+030-partition,2026-12-26,idg_part,SIGNOFF PASS,14.1,0,9.8,0,0,4255,partition sources of c2dd68e,partition rebuilt from the checkout and signed off again (make signoff-part)
+030-a,2026-12-25,idg_top,top_global_route,not reached,not reached,not reached,none short; 2746554 um,not measured,not recorded,uncommitted on 67cd5aa,entry behind judged with a second set of table compares and data a cycle late; slew repair added 131938 buffers; stopped
+030-b,2026-12-25,idg_top,top_global_route,not reached,not reached,not reached,none short; 2660792 um,not measured,not recorded,uncommitted on 8cbb9d1,entry behind judged from the head's compares and data a cycle late; slew repair added 218192 buffers; stopped
+030-c,2026-12-25,idg_top,top_global_route,not reached,not reached,not reached,309 edges short,not measured,not recorded,uncommitted on 8cbb9d1,b with the ordering unit's registers in a spine region; stopped
+030-d,2026-12-26,idg_top,top_global_route,-82.0,-6768,10.2,none short; 2384941 um,not measured,116620,uncommitted on 8cbb9d1,b without the data a cycle late
+030-e,2026-12-26,idg_top,top_eco,-64.3 (global route),-605,10.2,none short; 2356430 um,1249 after detailed route,117325,ca82f52,the committed RTL; detailed route did not close; ECO stage bounced between 850 and 2600 violations; stopped
+030-f,2026-12-26,idg_top,top_eco,-123.9 (routed),not recorded,8.6,none short; 2367673 um,92 after detailed route,not recorded,ca82f52,global-route adjustment 0.25 on M2-M3 and 0.10 on M4; stopped
+030-g,2026-12-26,idg_top,top_eco,-131.8 (routed),-10367,10.1,none short; 2725392 um,0 after detailed route,117832,ca82f52,placement density 0.30; ECO repair stopped short; stopped

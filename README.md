@@ -27,7 +27,10 @@ model check* and *Gianyar-IDG checks outside sign-off*. Run records are in
 ## Targets and results
 
 Each figure comes from the run named in the last column, built or checked at
-the commit given there. Run 028 (release 1.3) built both levels from a
+the commit given there. The layout figures are those of release 1.3, whose
+top has the RTL from before the mends of run 030 (see Closed and open): at
+this commit the partition is signed off again and the top is not laid out
+to sign-off. Run 028 (release 1.3) built both levels from a
 clean clone of commit 6d6fc01 into an empty build folder and signed both off
 under the release bars, and run 029 recorded the same build; its partition
 is the same, byte for byte, as runs 024 and 026, and its top is run 026's
@@ -60,38 +63,56 @@ included, at SS with derates unless FF is named.
 | line and branch coverage | 90% | 99.8%, 98.5% | 98.4%, 95.7% | met | 028, 6d6fc01 |
 | mutants killed | 85%, control mutants 70% | 29 of 30, control 20 of 20 | 29 of 30, control 20 of 20 | met | 028, 6d6fc01 |
 | subgrid cycles (partition bench) | <= 8,192 | 8,192 | | met | 016, 2a824bd |
-| subgrid interval (top bench) | <= 2,048 | | 1,970 | met | 017, 72b4e1f |
+| subgrid interval in steady state (top bench, overlapping and unaligned offsets) | <= 2,048 | | 2,048 | met | 030, ca82f52 |
 | TILE words per core cycle with LOAD | >= 0.759 | | 0.843 | met | 017, 72b4e1f |
 | cells | 26,000 / 17,000 planned | 21,124 synthesized, 26,017 routed | 38,061 synthesized, 96,806 routed | reported as is | 028, 6d6fc01 |
 | sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | met | 029, 6d6fc01 |
+| sign-off of this commit's RTL | SIGNOFF PASS | PASS, 29 checks | not laid out to sign-off: best -64.25 ps at global route, or routed clean at -131.6 ps | open (`signoff/pending`) | 030, ca82f52 |
 | sign-off under the release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | met | 028, 6d6fc01 |
 
 ## Closed and open
 
-Both levels are signed off on the layout of release 1.3 (run 028): a clean
-clone of commit 6d6fc01, built into an empty folder, gives SIGNOFF PASS at
-both levels under the release bars, flat timing passes every row, our own
-checks and targets pass, and the hand-off load test and pin check pass;
-the record run on the same build (run 029) passes at both levels and wrote
-`runs/signoff.csv`. The top's setup is back to +27.0 ps (+10.2 ps in run
-026, +18.8 ps in run 019): the routed repair now keeps 25 ps in hand
-(9605dd1). The top's outline is 536.11 x 336.96 um at 1.591:1 inside the
-die-area goal: the core is 15 um wider than the partition row, the bank
-groups spread evenly over it, the spine is 21.87 um in place of 32.4 um,
-and the two nets' M5 straps stand half a pitch apart (runs 021 and 026).
-The specification states this outline, and the targets script holds the
-top to it. `signoff/pending` is empty.
+Four faults in the top's RTL were mended after release 1.3 (run 030): the
+ordering unit read a table entry's registered terms in the cycle after the
+entry was entered, took a range whose last lies behind its first as holding
+every sequence, and served a receive queue at most every other cycle, so
+that the block accepted a subgrid every 2,065 cycles at unaligned offsets;
+and a release of both resets together could send a STATUS. Each has a top
+bench run that fails on the RTL of release 1.3 and passes now (`order_entry`,
+`range_behind`, `reset_skew`, `rate`, and `workload`, which measures the
+subgrid interval in steady state). The bench, its mutants and coverage pass
+under the sign-off command, both Murphi models pass, and the block accepts a
+subgrid every 2,048 cycles in steady state. The interface and integration
+notes state the ranges, reset overlaps and STATUS rules. The RTL changed
+last in commit ca82f52.
 
-Release 1.3 (tag `v1.3`) is the layout to take. Release 1.2 (tag `v1.2`,
-run 027) is run 026's layout, release 1.1 (tag `v1.1`, run 025) run 024's
-at 520.99 x 347.49 um, and release 1.0 (tag `v1.0`, run 023) run 022's.
-The RTL is frozen at commit ff17898, the last change to `rtl/` and
-`designs/`.
+Open: the top with these mends is not laid out to sign-off. Nine tries of
+the RTL's form and the floorplan, and three of the flow's placement and
+routing settings (run 030),
+either left detailed-route violations or missed setup by about 125 ps on
+the routed wires. The limit is the acceptance path from the sweep's bank
+check through the four grants to the select of the heads' data into the
+lane, which release 1.3's placement met with the same RTL there; taking the
+data a cycle later removes the path but crowded the global route in every
+form tried. `signoff/pending` holds this row. The partition, whose RTL did
+not change, was rebuilt and signed off again (SIGNOFF PASS, setup +14.1 ps,
+hold +9.8 ps).
 
-Thin margins: the partition's VSS drop is 0.96% against its 1.0% share
-(a trial with longer M5 straps, run 028, lowered VSS and raised VDD), and
-the top's hold is +8.5 ps at FF. Weak points that no check covers are
-listed in *Gianyar-IDG checks outside sign-off*, section Known weaknesses.
+Release 1.3 (tag `v1.3`) is the signed-off layout to take, of the RTL before
+the mends: a clean clone of commit 6d6fc01, built into an empty folder,
+gives SIGNOFF PASS at both levels under the release bars (run 028), flat
+timing, our own checks and targets, and the hand-off load test and pin check
+pass, and the record run on the same build (run 029) wrote
+`runs/signoff.csv`. Its top's outline is 536.11 x 336.96 um at 1.591:1
+inside the die-area goal. Release 1.2 (tag `v1.2`, run 027) is run 026's
+layout, release 1.1 (tag `v1.1`, run 025) run 024's at 520.99 x 347.49 um,
+and release 1.0 (tag `v1.0`, run 023) run 022's.
+
+Thin margins in release 1.3: the partition's VSS drop is 0.96% against its
+1.0% share (a trial with longer M5 straps, run 028, lowered VSS and raised
+VDD), and the top's hold is +8.5 ps at FF. Weak points that no check covers
+are listed in *Gianyar-IDG checks outside sign-off*, section Known
+weaknesses.
 
 ## Building and testing
 
