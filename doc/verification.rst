@@ -1092,7 +1092,11 @@ figure that sign-off reads, and neither is covered by a check.
   floorplan in run 021 (attempt 3a) lost 301 ps in the global route stage,
   and run 026 does not tell how much of the difference the staggered straps
   and the planned pins made and how much the draw. A change that moves the
-  top's placement may need the spine's height again.
+  top's placement may need the spine's height again. Run 030 bore this out:
+  the mended RTL, 310 um2 more than release 1.3's in the ordering unit and
+  the receive queues by synthesis's count, left the
+  detailed route unclosed or setup about 125 ps short in every try, while
+  release 1.3's RTL, rebuilt the same day, routed and met setup as before.
 * Thin margins at the partition in run 024 (the same partition in run
   026): the static VSS drop is 0.96%
   against its 1.0% share (at the clock buffer of ``u_tbuf0``'s macro on the
