@@ -193,8 +193,15 @@ route failed):
      - +7.93 ps
      - 2,569,747 um
      - -67.59 ps
-     - see below
-     - see below
+     - 1,122 violations left after 17 rounds
+     - not reached (stopped)
+   * - i: form e with the update data taken a cycle after acceptance, and
+       the ordering unit's registers in the corridor east of bank group 2
+     - -61.74 ps
+     - not recorded
+     - -142.34 ps
+     - not reached (stopped)
+     - not reached
 
 The lower density routes clean but spreads the cells, the global-route
 adjustment leaves fewer violations but sends wires round, and both lose
@@ -207,7 +214,10 @@ on the global-route estimate of its routed database, it read -163.4 ps, with
 where release 1.3 met it. Taking the data a cycle after acceptance takes
 this path away, but in every form that did so the placement crowded the
 global route (tries a and b, and form e with it, which left 4,642 gcell edges
-short).
+short with the ordering unit pulled into the spine's middle). Held in the
+corridor where form e's placer had put it (try i), the unit moved the
+critical paths to the streams' entry into the receive queues and to its own
+eligibility, 62 ps short after the tree.
 
 Result
 ------

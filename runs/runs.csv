@@ -62,3 +62,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 030-e,2026-12-26,idg_top,top_eco,-64.3 (global route),-605,10.2,none short; 2356430 um,1249 after detailed route,117325,ca82f52,the committed RTL; detailed route did not close; ECO stage bounced between 850 and 2600 violations; stopped
 030-f,2026-12-26,idg_top,top_eco,-123.9 (routed),not recorded,8.6,none short; 2367673 um,92 after detailed route,not recorded,ca82f52,global-route adjustment 0.25 on M2-M3 and 0.10 on M4; stopped
 030-g,2026-12-26,idg_top,top_eco,-131.8 (routed),-10367,10.1,none short; 2725392 um,0 after detailed route,117832,ca82f52,placement density 0.30; ECO repair stopped short; stopped
+030-h,2026-12-26,idg_top,top_detail_route,-67.6 (global route),not recorded,10.4,none short; 2569747 um,1122 after detailed route,117359,ca82f52,placement density 0.33; stopped
+030-i,2026-12-26,idg_top,top_global_route,-142.3,not recorded,10.8,none short,not measured,117468,uncommitted on ca82f52,data a cycle late and the ordering unit's registers in the east corridor; stopped

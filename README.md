@@ -86,7 +86,7 @@ subgrid every 2,048 cycles in steady state. The interface and integration
 notes state the ranges, reset overlaps and STATUS rules. The RTL changed
 last in commit ca82f52.
 
-Open: the top with these mends is not laid out to sign-off. Nine tries of
+Open: the top with these mends is not laid out to sign-off. Ten tries of
 the RTL's form and the floorplan, and three of the flow's placement and
 routing settings (run 030),
 either left detailed-route violations or missed setup by about 125 ps on
