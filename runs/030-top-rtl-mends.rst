@@ -43,12 +43,12 @@ The rate and workload runs measure the steady state, each stream's mean
 interval between its own SUBGRID headers from its third to its twelfth, with
 the streams started once the first tile's sweep has ended. Started during
 that sweep, stream 0's first row pass waited about 1,160 cycles behind it,
-the stagger broke, and on the mended RTL the stall counts then fell by about
-0.6 from one subgrid to the next (442, 268, 164, 102, 61, 36, 18 cycles of
+the stagger broke, and on the mended RTL the stall counts then fell by a
+factor of about 0.6 from one subgrid to the next (442, 268, 164, 102, 61, 36, 18 cycles of
 stall per 8,192 in the slowest partition), so the mean from the third header
 read 2,053 (workload) and 2,054 (rate). On the RTL of release 1.3 the
-stalls never died out (50 to 250 cycles per 8,192 in every partition to the
-end of the run). These figures come from scratch probes beside the bench in
+stalls never died out: to the end of the run some partition stalled 96 to
+375 cycles in every 8,192. These figures come from scratch probes beside the bench in
 the simulator, which counted the cycles in which each partition's update
 queue stopped its pipeline; the probes are not committed.
 
