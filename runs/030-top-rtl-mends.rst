@@ -230,3 +230,6 @@ Release 1.3 (tag ``v1.3``) stays the signed-off layout, of the RTL before
 the mends. A top laid out with the mends needs the acceptance path's data
 select off the acceptance cycle without the placement's crowding, or
 another placement draw that meets setup; neither was found here.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed at commits
+3e38c1b (15 min 47 s), 1a6ff62 (14 min 18 s) and 0dd9588 (14 min 14 s).
