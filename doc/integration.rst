@@ -310,8 +310,8 @@ At power-on both pins are asserted together with both clocks running and
 released together, and no STATUS packet follows. The two resets count as
 together when the pins fall within one ``clk_noc`` period of each other,
 whatever the order and spacing of their release, and a core reset counts as
-alone when ``rst_noc_n`` stays high from the fall of ``rst_core_n`` until its
-STATUS has left. After any other overlap the chip must accept one STATUS or
+alone when ``rst_noc_n`` has been high for at least two ``clk_noc`` periods
+when ``rst_core_n`` falls, and stays high until its STATUS has left. After any other overlap the chip must accept one STATUS or
 none. Each case does the following (*Gianyar-IDG interface*, section Resets).
 
 .. list-table::
@@ -515,9 +515,11 @@ that rest on them are estimates:
 Open items
 ----------
 
-The pending list (``signoff/pending``) is empty: the top's outline, its
-last row, is met from run 026 on (536.11 x 336.96 um, 1.591:1, 180,648 um2
-within the 181,100 um2 goal).
+The pending list (``signoff/pending``) holds one row, ``top-layout``: the top
+with the mended ordering unit and tile-out port is not laid out to sign-off,
+and release 1.3 stays the signed-off top (see the README's table of targets).
+The top's outline is met from run 026 on (536.11 x 336.96 um, 1.591:1,
+180,648 um2 within the 181,100 um2 goal).
 
 Take every pin's position from the LEF, which matches the layout.
 

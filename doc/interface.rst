@@ -563,8 +563,9 @@ Both reset pins are asserted asynchronously and released through a
 synchronizer in their own domain. Each pin is also synchronized, for
 assertion and release, into the other domain.
 
-A core reset is alone when ``rst_noc_n`` stays high from the fall of
-``rst_core_n`` until its STATUS has left. The two resets are together when
+A core reset is alone when ``rst_noc_n`` has been high for at least two
+``clk_noc`` periods when ``rst_core_n`` falls, and stays high until its STATUS
+has left. The two resets are together when
 the pins fall within one ``clk_noc`` period of each other, whatever the
 order and spacing of their release. After any other overlap, one STATUS or
 none may follow.
