@@ -391,6 +391,7 @@ module idg_top (
 
     // Ordering unit
     wire [3:0]   grant;
+    wire [3:0]   data_select;
     wire         sweep_grant;
     wire         tile_current;
     wire         tile_aborted;
@@ -427,6 +428,7 @@ module idg_top (
         .second_follows     (second_follows),
         .head_pop           (head_pop),
         .grant              (grant),
+        .data_select        (data_select),
         .tile_current       (tile_current),
         .tile_aborted       (tile_aborted),
         .tile_first         (tile_first),
@@ -521,6 +523,7 @@ module idg_top (
         .rst_n         (core_rst_n),
         .test_enable   (scan_en),
         .grant         (grant),
+        .data_select   (data_select),
         .head_data     (head_data),
         .head_mask     (head_mask),
         .head_pol      (head_pol),

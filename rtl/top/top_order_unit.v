@@ -27,6 +27,7 @@ module top_order_unit (
     input  wire [3:0]   second_follows,
     output wire [3:0]   head_pop,
     output wire [3:0]   grant,
+    output wire [3:0]   data_select,
 
     // tile and sweep
     input  wire         tile_current,
@@ -312,8 +313,23 @@ module top_order_unit (
         end
     end
 
-    assign sweep_grant = sweep_request && !(history_written[3] && history_word[4][3:0] == sweep_word[3:0]);
+    // The sweep's bank check against the slot four cycles back is made a cycle ahead,
+    // from the slot three cycles back and the sweep word of the next cycle, so that the
+    // grants wait for one gate after the flops.
+    wire [11:0] sweep_word_next = sweep_start ? 12'd0 : sweep_word + {11'd0, sweep_grant};
+    reg         sweep_bank_free;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            sweep_bank_free <= 1'b1;
+        else
+            sweep_bank_free <= !(history_written[2] && history_word[3][3:0] == sweep_word_next[3:0]);
+    end
+
+    assign sweep_grant = sweep_request && sweep_bank_free;
     assign grant       = winner & {4{!sweep_grant}};
+    // The lane's data select: the heads' arbitration before the sweep takes its slot
+    assign data_select = winner;
     assign head_pop    = grant | discard_q;
 
     reg  [11:0] grant_word;
@@ -594,5 +610,7 @@ module top_order_unit (
         !(sweep_start && (|grant || sweep_grant)));
     assert property (@(posedge clk) disable iff (!rst_n)
         (at_expected & (at_expected - 8'd1)) == 8'd0);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        sweep_bank_free == !(history_written[3] && history_word[4][3:0] == sweep_word[3:0]));
 
 endmodule

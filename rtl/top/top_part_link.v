@@ -149,36 +149,33 @@ module top_part_link (
     assign head_uword = head_address[25:15];
     assign head_last  = head_address[26];
 
-    // Word address of the entry behind the head
-    // The ordering unit judges that entry a cycle ahead where it is the next word of
-    // the head's row, so that a backlogged queue can be served in successive cycles.
-    // Both entries that can stand behind the next head are kept, and the pop picks
-    // one after the flops, which keeps the pop's fan-out small.
+    // Whether the entry behind the head is the next word of the head's row
+    // The ordering unit judges that entry a cycle ahead where it is, so that a
+    // backlogged queue can be served in successive cycles. The answer is taken before
+    // the flops for both heads that the pop can leave, and the pop picks one after
+    // them, which keeps the pop's fan-out small.
     wire [1:0]  slot_later    = read_slot + 2'd2;
     wire [25:0] later_address = (upd_valid && write_slot == slot_later)
                                 ? write_entry[285:260] : entry_data[slot_later][285:260];
     wire [2:0]  count_in      = count + {2'b00, upd_valid};
-    reg  [1:0]  behind_valid;
-    reg  [25:0] behind_address [0:1];
+    wire        keep_follows  = count_in >= 3'd2 && next_address[14:0] == keep_address[14:0]
+                                && next_address[25:15] == keep_address[25:15] + 11'd1;
+    wire        pop_follows   = count_in >= 3'd3 && later_address[14:0] == next_address[14:0]
+                                && later_address[25:15] == next_address[25:15] + 11'd1;
+    reg  [1:0]  follows_q;
     reg         popped;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            behind_valid <= 2'b00;
-            popped       <= 1'b0;
+            follows_q <= 2'b00;
+            popped    <= 1'b0;
         end else begin
-            behind_valid <= {count_in >= 3'd3, count_in >= 3'd2};
-            popped       <= head_pop;
+            follows_q <= {pop_follows, keep_follows};
+            popped    <= head_pop;
         end
-        behind_address[0] <= next_address[25:0];
-        behind_address[1] <= later_address;
     end
 
-    wire        second_valid   = behind_valid[popped];
-    wire [25:0] second_address = behind_address[popped];
-
-    assign second_follows = second_valid && second_address[14:0] == head_address[14:0]
-                            && second_address[25:15] == head_address[25:15] + 11'd1;
+    assign second_follows = follows_q[popped];
 
     // Event pulses
     always @(posedge clk) begin

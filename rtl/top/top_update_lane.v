@@ -10,6 +10,7 @@ module top_update_lane (
 
     // acceptance
     input  wire [3:0]    grant,
+    input  wire [3:0]    data_select,
     input  wire [1023:0] head_data,
     input  wire [15:0]   head_mask,
     input  wire [7:0]    head_pol,
@@ -65,6 +66,9 @@ module top_update_lane (
     reg          a0_tout;
     wire [255:0] a0_data;
 
+    // The data register loads only at a grant or a LOAD word, and a sweep slot takes
+    // no grant, so its data are picked by the heads' arbitration and the sweep grant
+    // alone, without waiting for the grants that these two make.
     reg  [255:0] grant_data;
     reg  [1:0]   grant_pol;
     reg  [12:0]  grant_v;
@@ -78,8 +82,9 @@ module top_update_lane (
         grant_uword = 11'd0;
         grant_mask  = 4'd0;
         for (h = 0; h < 4; h = h + 1) begin
+            if (data_select[h])
+                grant_data = grant_data | head_data[256*h +: 256];
             if (grant[h]) begin
-                grant_data  = grant_data | head_data[256*h +: 256];
                 grant_pol   = grant_pol | head_pol[2*h +: 2];
                 grant_v     = grant_v | head_v[13*h +: 13];
                 grant_uword = grant_uword | head_uword[11*h +: 11];
@@ -113,7 +118,7 @@ module top_update_lane (
         .clk         (clk),
         .enable      (|grant || load_take),
         .test_enable (test_enable),
-        .d           (load_take ? load_data : grant_data),
+        .d           (sweep_grant ? load_data : grant_data),
         .q           (a0_data)
     );
 
