@@ -51,6 +51,16 @@ set_design_rules -same_polarity
 # Constraints
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
+# Layout estimate of the top
+# The top's paths cross a die of 536 um and its spine routes near full, and
+# built to the period at the default estimate they met at placement and lost
+# 60 to 140 ps on the global route's wires. The top is built 6% faster than
+# the period asks, and wire is priced, so that fewer and shorter wires cross
+# the spine (run 031).
+if {$level eq "idg_top"} {
+    set_layout_estimate -figures {derate 0.06 wire_price 0.5}
+}
+
 # Instantiated clock gates stay, also one that is always enabled
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
