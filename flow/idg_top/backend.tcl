@@ -62,6 +62,13 @@ set clock_sink_max_distance 100
 
 # Routing
 set routing_layer_adjustments {M2-M3 0.15 M4-M7 0.0}
+# Capacity taken off at each channel's end in the spine, from channel_end_margin
+# um west of the channel to as far east of it, between the bank rows. In run
+# 031 the detailed route stopped with 1,399 violations, 967 of them within
+# 20 um of one channel end on M2 to M4; with these adjustments the same
+# placement routed clean in 15 rounds, for 21 ps of setup at global route.
+set channel_end_margin 10.0
+set channel_end_adjustments {M2 0.35 M3 0.35 M4 0.2}
 set detailed_route_time_limit 4200
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

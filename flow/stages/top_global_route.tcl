@@ -32,6 +32,32 @@ file mkdir $results/reports
 foreach {layers adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+
+# Channel ends
+# Where a bank channel meets the spine, the banks' read data, write data and
+# addresses cross the spine's own buses. The global route takes less of the
+# capacity there, so that it sends no more wires through than the detailed
+# route can take.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set box [$inst getBBox]
+    lappend bank_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+set bank_boxes [lsort -real -index 0 $bank_boxes]
+set spine_low [lindex [lsort -real -unique [lmap box $bank_boxes {lindex $box 3}]] 0]
+set spine_high [lindex [lsort -real -unique [lmap box $bank_boxes {lindex $box 1}]] end]
+set upper_row [lsearch -all -inline -real -index 1 $bank_boxes $spine_high]
+foreach {west east} $upper_row {
+  set box [list [expr {[lindex $west 2] - $channel_end_margin}] $spine_low \
+    [expr {[lindex $east 0] + $channel_end_margin}] $spine_high]
+  foreach {layer adjustment} $channel_end_adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+  puts "global route: channel end [format {%.2f %.2f %.2f %.2f} {*}$box] adjusted"
+}
 tee -variable route_log {global_route -allow_congestion -verbose -congestion_report_file $results/reports/top_global_route_congestion.rpt}
 puts $route_log
 check_overflow $route_log
