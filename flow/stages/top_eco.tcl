@@ -246,9 +246,33 @@ proc insert_repeater {net_name load_pin master} {
   return $repeater
 }
 
+# Cells of the same function and Vt as a master, with more area than it, on
+# the approved list, smallest first. In run 031 a NOR2x1 and an INVx1 each
+# left a lane register's D pin over the limit, 331 ps at sign-off, and only
+# buffers were sized here then.
+proc stronger_cells {family vt master} {
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set found {}
+  foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${family}x(p?\\d+(p\\d+)?f?)_ASAP7_75t_${vt}\$" $name]} {
+      continue
+    }
+    if {[lsearch -exact $::dont_use $name] >= 0 || $name in [lmap entry $found {lindex $entry 0}]} {
+      continue
+    }
+    set cell_area [get_property $lib_cell area]
+    if {$cell_area > $area} {
+      lappend found [list $name $cell_area]
+    }
+  }
+  return [lmap entry [lsort -real -index 1 $found] {lindex $entry 0}]
+}
+
 # Drivers of nets whose far-end slew lies within slew_margin percent of the
 # limit at the slow corner, on extracted wires, are sized up in place among
-# the buffers of their Vt, the smallest that brings every load under the aim.
+# the buffers of their Vt, or among the stronger cells of their function and
+# Vt, the smallest that brings every load under the aim.
 # The sized cells are legalized with all other cells locked, and their nets
 # are routed again. A net with one load that no size brings under the aim
 # gets a repeater instead.
@@ -288,15 +312,25 @@ proc slew_eco {slew_limit slew_margin rcx_rules min_layer max_layer time_limit} 
       continue
     }
     set cell [get_cells -of_objects $driver]
+    if {[lsearch -exact $changed [$::block findInst [get_name $cell]]] >= 0} {
+      continue
+    }
     set master [get_property $cell ref_name]
-    if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+    if {[regexp {^(BUFx\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+      set stronger {}
+      foreach bigger [lrange $sizes [expr {[lsearch -exact $sizes $size] + 1}] end] {
+        lappend stronger ${bigger}_ASAP7_75t_$vt
+      }
+    } elseif {[regexp {^(.+?)x(p?\d+(p\d+)?f?)_ASAP7_75t_(R|L|SL)$} $master -> family - - vt]} {
+      set stronger [stronger_cells $family $vt $master]
+    } else {
       lappend left $pin
       continue
     }
     set loads [get_pins -of_objects $net -filter "direction==input"]
     set done 0
-    foreach bigger [lrange $sizes [expr {[lsearch -exact $sizes $size] + 1}] end] {
-      replace_cell $cell ${bigger}_ASAP7_75t_$vt
+    foreach bigger $stronger {
+      replace_cell $cell $bigger
       set worst 0.0
       foreach load $loads {
         set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
@@ -309,7 +343,7 @@ proc slew_eco {slew_limit slew_margin rcx_rules min_layer max_layer time_limit} 
     if {$done} {
       puts [format "slew eco: %s %s -> %s, %.1f ps at its loads" [get_name $cell] $master [get_property $cell ref_name] $worst]
       lappend changed [$::block findInst [get_name $cell]]
-    } elseif {[llength $loads] == 1} {
+    } elseif {[llength $loads] == 1 && [string match BUFx* $master]} {
       replace_cell $cell $master
       set net_name [get_full_name $net]
       set repeater [insert_repeater $net_name [get_full_name [lindex $loads 0]] $master]
