@@ -12,28 +12,23 @@ defined in *Gianyar-IDG interface*, and the plan behind it in *Gianyar-IDG
 specification*.
 
 These notes give what the chip needs from the block and what the block
-assumes of the chip. Each figure names the run that made it. Release 1.3
-(run 028, tag ``v1.3``) built both levels from a clean clone into an empty
-build folder on the top's outline of 1.591:1 and gives SIGNOFF PASS at both
-under the release bars, and the record run on the same build (run 029)
-passes too. It is the layout to take. Its top differs from run 026's only
-where the routed repair kept 25 ps of setup in hand in place of 10 ps
-(setup +27.0 ps at sign-off against +10.2 ps); the partition is the same,
-byte for byte, as in runs 024 and 026. Release 1.2 (run 027, tag ``v1.2``)
-is run 026's layout, release 1.1 (run 025, tag ``v1.1``) run 024's top of
-520.992 x 347.490 um, and release 1.0 (run 023) run 022's, whose south pins
-stood in the pin placer's order. Figures from earlier runs stand where run
-028 did not move them (the chain lengths, the banks' clock trim, which runs
-ahead of the repair).
+assumes of the chip. Each figure names the run that made it. Run 031 built
+both levels from a clean clone of commit 594e46b into an empty build folder,
+with the mended RTL of runs 030 and 031, and gives SIGNOFF PASS at both; the
+same run recorded ``runs/signoff.csv``. It is the layout to take. Its
+partition is the same, byte for byte, as in runs 024, 026 and 028, and its
+top is laid out anew on the floorplan and outline of run 026. Figures from
+earlier runs stand where run 031 did not move them (the partition's own
+figures, the top's outline and pins).
 
-Release 1.3's top has the RTL from before the mends of run 030, and so
-four faults that the chip must allow for: an update can be accepted against
-the ordering rules in the cycle after its descriptor enters the table, a
-range whose last lies behind its first holds every sequence, a release of
-both resets together can send a STATUS, and at unaligned offsets the block
-takes a subgrid every 2,065 cycles in place of 2,048. *Gianyar-IDG
-interface* and the Resets section below describe the mended RTL (commit
-ca82f52), whose top is not yet laid out to sign-off (run 030).
+Release 1.3 (run 028, commit c2dd68e) and the releases before it have the
+top's RTL from before the mends of run 030, and so four faults that a chip
+built from them must allow for: an update can be accepted against the
+ordering rules in the cycle after its descriptor enters the table, a range
+whose last lies behind its first holds every sequence, a release of both
+resets together can send a STATUS, and at unaligned offsets the block takes
+a subgrid every 2,065 cycles in place of 2,048. *Gianyar-IDG interface* and
+the Resets section below describe the mended RTL.
 
 Views
 -----
@@ -93,10 +88,11 @@ GDS, hand-off views and the whole sign-off under the release bars) and then
 run ``make handoff``. Once a level is routed, ``make views-part`` and ``make
 views-top`` rebuild its views alone.
 
-The GDS files of release 1.3 (run 028) have these SHA-256 sums (release
-1.2: the same partition, top ``a10aee4d...67c4``; release 1.1: the same
-partition, top ``444ffd5c...542d``; release 1.0: partition
-``c55339b2...8938``, top ``36dc5a7b...53c6``):
+The GDS files of run 031 have these SHA-256 sums (release 1.3: the same
+partition, top ``c653e1aa...baff``; release 1.2: the same partition, top
+``a10aee4d...67c4``; release 1.1: the same partition, top
+``444ffd5c...542d``; release 1.0: partition ``c55339b2...8938``, top
+``36dc5a7b...53c6``):
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +102,7 @@ partition, top ``444ffd5c...542d``; release 1.0: partition
    * - ``idg_part.gds``
      - ``0e929fb6611ac0ffbe619ec3e2fc1378bd0e0701687eb2889d48f6b2f8522cdb``
    * - ``idg_top.gds``
-     - ``c653e1aa1cb859a2f30e0e84ae86bdce6b41a2d6aa9150dc40c9fb0034f9baff``
+     - ``581353d09cf8259a0945805bae74f71054f44c0dbad6dcf2c514ae0f613e3174``
 
 Pins
 ----
@@ -185,26 +181,26 @@ come from the clock trunk report on extracted wires at SS.
      - 937 ps
      - 1,111 ps
    * - insertion at SS, every register and macro pin
-     - 478.9 to 554.1 ps, mean 508.0 ps (run 028)
-     - 222.4 to 235.2 ps, mean 227.4 ps (run 028)
+     - 462.9 to 537.5 ps, mean 490.3 ps (run 031)
+     - 234.8 to 260.9 ps, mean 245.7 ps (run 031)
    * - insertion at SS, banks
-     - 25 ps ahead of the top registers' mean by design; 468.5 to 488.4 ps at SS on the ECO stage's own extraction (runs 026 and 028)
+     - 25 ps ahead of the top registers' mean by design; 459.1 to 476.9 ps at SS on the ECO stage's own extraction (run 031)
      -
    * - insertion at SS, partition clock pins
-     - 301.1 to 330.4 ps (run 028)
+     - 293.1 to 312.8 ps (run 031)
      -
    * - skew at SS, registers
-     - 56.1 ps (run 028)
-     - 12.8 ps (run 028)
+     - 68.7 ps (run 031)
+     - 26.1 ps (run 031)
    * - skew at SS, every register and macro pin
-     - 75.1 ps (run 028)
-     - 12.8 ps (run 028)
+     - 74.6 ps (run 031)
+     - 26.1 ps (run 031)
    * - insertion at FF
-     - 310.0 to 360.5 ps, mean 326.3 ps (run 028)
-     - 131.9 to 151.3 ps, mean 140.5 ps (run 028)
+     - 296.8 to 362.1 ps, mean 316.2 ps (run 031)
+     - 142.3 to 168.6 ps, mean 152.0 ps (run 031)
    * - skew at FF, every pin
-     - 50.6 ps (run 028)
-     - 19.5 ps (run 028)
+     - 65.3 ps (run 031)
+     - 26.3 ps (run 031)
 
 The specification's limits are 595 ps of insertion and 100 ps of skew, flat
 at SS, and both are met. The banks are clocked 25 ps ahead of the top
@@ -455,22 +451,22 @@ chip, so the chip's own drop down to the M9 pins comes on top of it.
      - partition
      - top
    * - static drop, VDD
-     - 0.48% (runs 026 and 028)
-     - 1.11% (run 028)
+     - 0.48% (runs 026 to 031)
+     - 1.38% (run 031)
    * - static drop, VSS
-     - 0.96% (runs 026 and 028)
-     - 1.08% (run 028)
+     - 0.96% (runs 026 to 031)
+     - 1.09% (run 031)
    * - share of the limit
      - 1.0%
      - 2.0%
    * - power at the workload's activity
-     - 43.57 mW (runs 026 and 028)
-     - 359.3 mW, partitions included (run 028)
+     - 43.57 mW (runs 026 to 031)
+     - 361.9 mW, partitions included (run 031)
    * - macro power assumed
      - 4.0 mW per 256x128 buffer, four in each partition (16 mW)
      - 7.0 mW per 256x256 bank, 16 banks (112 mW)
 
-Adding the worst drop of each level gives at most 1.59% on VDD and 2.04% on
+Adding the worst drop of each level gives at most 1.86% on VDD and 2.05% on
 VSS for the two together, against the 3%.
 
 Routing layers and blockages
@@ -515,10 +511,9 @@ that rest on them are estimates:
 Open items
 ----------
 
-The pending list (``signoff/pending``) holds one row, ``top-layout``: the top
-with the mended ordering unit and tile-out port is not laid out to sign-off,
-and release 1.3 stays the signed-off top (see the README's table of targets).
-The top's outline is met from run 026 on (536.11 x 336.96 um, 1.591:1,
+The pending list (``signoff/pending``) is empty: the top with the mended
+ordering unit and tile-out port is laid out and signed off (run 031). The
+top's outline is met from run 026 on (536.11 x 336.96 um, 1.591:1,
 180,648 um2 within the 181,100 um2 goal).
 
 Take every pin's position from the LEF, which matches the layout.
@@ -531,9 +526,8 @@ following.
 * ``tin_ready`` and ``tout_valid`` are cleared straight from the
   ``rst_noc_n`` pin. Their release is safe because their inputs stay low
   until the NoC synchronizer releases, which the top bench checks.
-* Hold at FF has little in hand, +9.8 ps in the partition and +8.5 ps at
-  the top (run 028, as in run 026), the latter on a scan link between two
-  ``u_tin_fifo`` entries.
+* Hold at FF has little in hand, +9.8 ps in the partition and +8.9 ps at
+  the top in the shift mode (run 031, sign-off).
 * The partition's static VSS drop is 0.96% against its 1.0% share
   (runs 024 to 028, the same partition).
 * Crosstalk is not analysed, at sign-off or in flat timing.

@@ -264,10 +264,10 @@ Mutants that survive
 The sign-off command's mutant check passes at both levels. The partition's
 figures below are from the ``ci-bench`` commands of ``mk/ci.mk``, run with
 ``-j 4`` on 2026-12-24 on the sources of commit 9f3c462, with the coverage
-check in the same run (94 s). The top's are from the same command on the
-sources of run 030, whose bench has twelve runs (328 s for the mutants). The
-mutants are drawn from the RTL, so that run drew another set than the one
-before.
+check in the same run (94 s). The top's are from the whole sign-off of run
+031 (commit 594e46b), whose bench has twelve runs (832 s for the mutants on
+a loaded machine). The mutants are drawn from the RTL, so each change of the
+RTL draws another set.
 
 .. list-table::
    :header-rows: 1
@@ -283,11 +283,10 @@ before.
      - 99.8%, 98.5%
      - the reorder buffer's read order
    * - top
-     - 28 of 30 caught
+     - 29 of 30 caught, 1 proved equivalent
      - 20 of 20 caught, 2 proved equivalent
-     - 98.4%, 95.8%
-     - ``u_tin_port.loading`` reset to 1, and the output scaler's shift
-       clamped to 1 where it should be 0
+     - 98.4%, 95.9%
+     - ``u_tin_port.loading`` reset to 1
 
 Before the two new checks, three mutants survived, each argued to be unseen
 at every port.
@@ -316,8 +315,8 @@ same output. The scaler forms ``(Y << a) >> WIDTH`` from a ``WIDTH``-bit
 signed ``Y``, so for ``a`` of 0 and of 1 the kept field is ``Y`` shifted
 right by ``WIDTH`` or ``WIDTH - 1`` bits, which is 0 or -1 for every ``Y``,
 and the rounding (add 1, drop the lowest bit) turns both into 0, with no
-saturation. The mutant is thus equivalent to the design. We found this by
-reading the RTL, and no run was made for it.
+saturation. The mutant is thus equivalent to the design. This follows from
+the RTL; no run was made for it.
 
 Reorder buffer. The mutant changes when ``reversed`` toggles, never the
 address that it selects. The position counts up by one in every cycle with
@@ -325,9 +324,9 @@ address that it selects. The position counts up by one in every cycle with
 steps from 30 to 31, where the design toggles as it leaves 31. The two
 registers therefore differ only while the position is 31, whether ``run`` is
 high or not, and at 31 both orders address slot 31, since 11111 reversed is
-itself. Every slot write and every read is the same in every cycle. We
-checked this on two scratch copies of the RTL, one with the mutant and one
-without, which print ``run``, the position, ``reversed`` and the address at
+itself. Every slot write and every read is the same in every cycle. Two
+scratch copies of the RTL, one with the mutant and one without, were run,
+which print ``run``, the position, ``reversed`` and the address at
 every edge of the partition bench:
 
 .. list-table::
@@ -607,7 +606,7 @@ skew row, which leaves the banks out. The table of each run is in the run
 record of run 013.
 
 The figures below come from a layout of run 008, before the top's first
-whole sign-off. To try the top's side of the script, we ran it on the top's
+whole sign-off. To try the top's side of the script, it ran on the top's
 finished layout stage (``top_finish``) ahead of its sign-off, from a copy of
 its netlist and its single extraction (``FLAT_TOP_NETLIST``,
 ``FLAT_TOP_SPEF``, the same parasitics at both corners).
@@ -1072,15 +1071,17 @@ figure that sign-off reads, and neither is covered by a check.
   stage's log prints each bank's arrival after the trim, and no check of
   ours bounds that distance.
 
-* Hold at FF has little in hand: in runs 026 and 028 sign-off and the flat
-  run both read +8.5 ps, on the scan link from ``u_tin_fifo.g_entry[3]`` into
+* Hold at FF has little in hand: in run 031 sign-off read +8.9 ps in the
+  shift mode and the flat run +9.2 ps; in runs 026 and 028 sign-off and the
+  flat run both read +8.5 ps, on the scan link from ``u_tin_fifo.g_entry[3]`` into
   ``u_tin_fifo.g_entry[0]``; in run 024 both read +8.1 ps, on the scan link
   from ``u_tin_fifo.g_entry[5]`` into ``u_tin_port.u_in_word``, after the
   ECO stage's margin went from 3 to 10 ps; in run 022 both read +3.1 ps, into a bank's write
   data; in run 017 +7.9 ps; in run 014 the flat run read +0.4 ps in the
   shift mode where sign-off read +3.5 ps. The ECO stage's own extraction
   read the run 022 bank path 4.3 ps better than the sign-off's.
-* The top's setup at SS was +10.2 ps in run 026 (+27.7 ps in run 024), on
+* The top's setup at SS is +16.2 ps at sign-off in run 031 (flat timing
+  +25.1 ps; the ECO stage's own extraction +26.2 ps). It was +10.2 ps in run 026 (+27.7 ps in run 024), on
   ``u_part3/upd_mask[0]`` into a receive-queue slot of ``u_link3``, where
   the ECO stage's routed repair had stopped at its 10 ps margin. With the
   margin at 25 ps it is +27.0 ps in run 028 (flat timing +28.1 ps), from
@@ -1092,11 +1093,18 @@ figure that sign-off reads, and neither is covered by a check.
   floorplan in run 021 (attempt 3a) lost 301 ps in the global route stage,
   and run 026 does not tell how much of the difference the staggered straps
   and the planned pins made and how much the draw. A change that moves the
-  top's placement may need the spine's height again. Run 030 bore this out:
-  the mended RTL, 310 um2 more than release 1.3's in the ordering unit and
-  the receive queues by synthesis's count, left the
-  detailed route unclosed or setup about 125 ps short in every try, while
-  release 1.3's RTL, rebuilt the same day, routed and met setup as before.
+  top's placement may need the spine's height again. Runs 030 and 031 bore
+  this out: with the mended RTL, small changes to the RTL, the synthesis
+  estimate or the placement settings moved setup at the end of global route
+  between +3 ps and -389 ps, and the detailed route stopped at a bank
+  channel's end in the spine in several tries. The layout of run 031 rests
+  on one such draw (global route -18.3 ps, routed clean, +26.1 ps after the
+  ECO stage) and on the global route's adjustment at the channel ends; it
+  repeats exactly from the same files at four threads, but a change that
+  moves the top's netlist or placement may lose it. The placer also spreads
+  each receive slot of the partition links over 150 to 300 um between the
+  partition's pins and the lane, so a slot's clock gate reaches far and its
+  scan links need hold buffers; no check of ours bounds that spread.
 * Thin margins at the partition in run 024 (the same partition in run
   026): the static VSS drop is 0.96%
   against its 1.0% share (at the clock buffer of ``u_tbuf0``'s macro on the

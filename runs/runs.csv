@@ -64,3 +64,19 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area 
 030-g,2026-12-26,idg_top,top_eco,-131.8 (routed),-10367,10.1,none short; 2725392 um,0 after detailed route,117832,ca82f52,placement density 0.30; ECO repair stopped short; stopped
 030-h,2026-12-26,idg_top,top_detail_route,-67.6 (global route),not recorded,10.4,none short; 2569747 um,1122 after detailed route,117359,ca82f52,placement density 0.33; stopped
 030-i,2026-12-26,idg_top,top_global_route,-142.3,not recorded,10.8,none short,not measured,117468,uncommitted on ca82f52,data a cycle late and the ordering unit's registers in the east corridor; stopped
+031-base,2026-12-26,idg_top,top_global_route,-64.3,-605,10.2,none short; 2356430 um,not measured,16069,98f30c8,the committed RTL of run 030 again; 23799 hold buffers (12.3% of cell area)
+031-r13,2026-12-26,idg_top,top_global_route,-15.6,-17,10.6,none short; 2214975 um,not measured,14502,uncommitted on 98f30c8,release 1.3's top RTL with this flow; equal to run 028
+031-v1,2026-12-26,idg_top,top_global_route,-119.2,-10847,10.2,none short,not measured,not recorded,uncommitted on 98f30c8,sweep bank check a cycle ahead and the links' follows flags before the flops
+031-v2,2026-12-26,idg_top,top_global_route,-81.8,-3384,10.2,none short,not measured,not recorded,uncommitted on 98f30c8,v1 and the lane's data picked by the arbitration (the RTL of 68f3109)
+031-t1,2026-12-26,idg_top,top_global_route,-389.2,not recorded,not recorded,none short,not measured,15681,uncommitted on 98f30c8,v2 with synthesis derate 0.06; slews near 1 ns left
+031-t2,2026-12-26,idg_top,top_global_route,not reached,not reached,not reached,1 edge short,not measured,not recorded,uncommitted on 98f30c8,v2 with synthesis wire price 0.5; stopped at the first global route
+031-t3,2026-12-26,idg_top,top_detail_route,3.1 (global route),not recorded,not recorded,none short; 2369490 um,1416 after detailed route,15556,uncommitted on 98f30c8,v2 with both synthesis figures; detailed route stopped after 14 rounds
+031-s1,2026-12-26,idg_top,top_global_route,-107.5,not recorded,not recorded,none short,not measured,15106,uncommitted on 98f30c8,v2 with scan chains taken gate by gate; a slot flop 125.5 um from its clock driver
+031-s2,2026-12-26,idg_top,top_global_route,-142.1,not recorded,not recorded,none short; 2536253 um,not measured,15367,uncommitted on 98f30c8,run 030's RTL with scan chains taken gate by gate
+031-v3,2026-12-26,idg_top,top_global_route,-235.9,not recorded,not recorded,none short,not measured,15593,uncommitted on 98f30c8,s1 with the update data taken a cycle after acceptance; slews near 1 ns left
+031-u1,2026-12-26,idg_top,top_global_route,-31.3,not recorded,not recorded,none short,not measured,15162,uncommitted on 98f30c8,s1 with both synthesis figures; a slot flop 107.8 um from its clock driver
+031-u2,2026-12-26,idg_top,top_global_route,not reached,not reached,not reached,none short,not measured,not recorded,uncommitted on 98f30c8,v3 with both synthesis figures; wire repair added 99635 buffers; stopped
+031-r1,2026-12-26,idg_top,top_detail_route,-93.5 (global route),not recorded,not recorded,none short; 2398643 um,844 in round 12,15824,uncommitted on 98f30c8,t3 with spine density 0.38; stopped
+031-t4,2026-12-26,idg_top,top_finish,26.1,0,10.1,none short; 2463468 um,0,15703,uncommitted on 98f30c8,t3's placement with the global route's channel-end adjustment; same as the clean build of 5cfa44c
+031-partition,2026-12-26,idg_part,SIGNOFF PASS,14.1,0,9.8,0,0,4255,594e46b,the partition of runs 024 to 028 byte for byte; signed off again with the record (make signoff)
+031-top,2026-12-26,idg_top,SIGNOFF PASS,16.2,0,8.9,none short at global route,0,15703,594e46b,clean clone into an empty folder; ECO stage +26.16 ps and +10.08 ps; signed off with the record; hand-off load test and pin check pass
