@@ -13,9 +13,10 @@ specification*.
 
 These notes give what the chip needs from the block and what the block
 assumes of the chip. Each figure names the run that made it. Run 031 built
-both levels from a clean clone of commit 594e46b into an empty build folder,
-with the mended RTL of runs 030 and 031, and gives SIGNOFF PASS at both; the
-same run recorded ``runs/signoff.csv``. It is the layout to take. Its
+both levels from a clean clone into an empty build folder at commit 5cfa44c,
+with the mended RTL of runs 030 and 031, ran the ECO stage and the stages
+after it again at commit 594e46b, and gives SIGNOFF PASS at both; the same
+run recorded ``runs/signoff.csv``. It is the layout to take. Its
 partition is the same, byte for byte, as in runs 024, 026 and 028, and its
 top is laid out anew on the floorplan and outline of run 026. Figures from
 earlier runs stand where run 031 did not move them (the partition's own

@@ -27,9 +27,10 @@ model check* and *Gianyar-IDG checks outside sign-off*. Run records are in
 ## Targets and results
 
 Each figure comes from the run named in the last column, built or checked at
-the commit given there. Run 031 built both levels from a clean clone of
-commit 594e46b into an empty build folder, with the mended RTL, signed both
-off and recorded the figures in `runs/signoff.csv`; its partition is the
+the commit given there. Run 031 built both levels from a clean clone into
+an empty build folder at commit 5cfa44c, ran the ECO stage and the stages
+after it again at commit 594e46b (whose other build inputs are the same),
+signed both levels off and recorded the figures in `runs/signoff.csv`; its partition is the
 same, byte for byte, as in runs 024, 026 and 028. Paths and power that touch
 the SRAMs rest on their typical-only timing views and are estimates. Clock
 insertion and skew are flat, from the port to every sink with the
@@ -87,9 +88,9 @@ the arbitration, 204 fewer link registers; commit 68f3109, the RTL's last
 change), synthesis builds the top 6% under the period with wire priced
 (ec6919d), the global route leaves room where the bank channels meet the
 spine (5cfa44c), and the ECO stage's last slew repair sizes logic drivers as
-well as buffers (594e46b). A clean clone of commit 594e46b, built into an
-empty folder, gives SIGNOFF PASS at both levels, and the same run recorded
-`runs/signoff.csv`. The pending list is empty. Run 031's record lists the
+well as buffers (594e46b). Built from a clean clone into an empty folder,
+with the ECO stage and those after it run at 594e46b, the layout gives
+SIGNOFF PASS at both levels, and the same run recorded `runs/signoff.csv`. The pending list is empty. Run 031's record lists the
 fifteen tries and what each showed.
 
 On the same build the hand-off pack's load test and pin check pass (`make
