@@ -239,4 +239,5 @@ CI (``.ci/run`` on a clean clone with an empty HOME) passed at commit
 2a3bd39 in 19 min 30 s and at 594e46b in 20 min 38 s, both while a whole
 sign-off ran on the same machine, and at 594e46b again in 13 min 42 s with
 only the sign-off's last checks running beside it. Commits after 594e46b
-change documents and records only.
+change documents and records only; CI passed at 4c44b19, the first of them,
+in 12 min 43 s on an otherwise idle machine.
